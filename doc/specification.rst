@@ -1,0 +1,375 @@
+Ylivieska-PGEN specification
+============================
+
+Ylivieska-PGEN generates the baseband signal of up to 16 emulated LRP UWB
+transmitters for a ranging conformance tester. Each source walks a chip code
+at its own chip period, every chip produces up to 8 multipath taps, and every
+tap becomes a pulse event. Events are merged in time order, played by a pool
+of voices from per-voice template banks, summed and sent to the DAC PHY as one
+14-bit complex sample per core cycle (1.125 GS/s). The block is hardened flat
+in ASAP7 and placed twice on the tester ASIC from the same GDS.
+
+The ports, registers and scenario commands are specified in the Ylivieska-PGEN
+interface document. This document specifies the function, the arithmetic and
+the implementation plan.
+
+Parameters
+----------
+
+============================  ========  =============================================
+name                          value     meaning
+============================  ========  =============================================
+``NUM_VOICES`` (N)            4         voices and template banks (4 to 6 allowed)
+L                             11        issue-to-pin latency in core cycles
+W                             8         release window beyond L, in core cycles
+H (register ``HORIZON``)      48        generation horizon after reset, in core cycles
+sources                       16
+taps per source               1 to 8
+chips per source              up to 512
+queue entries                 16
+samples per pulse             16
+============================  ========  =============================================
+
+Number formats
+--------------
+
+All values are two's complement where signed.
+
+=====================  ===================  ==========================================
+quantity               format               unit
+=====================  ===================  ==========================================
+``now``                24-bit unsigned      core cycles, wraps modulo 2^24
+event time             24.10 unsigned       24 integer cycle bits, 10 fraction bits
+chip time (engine)     24.24 unsigned       48-bit accumulator
+chip period            24.24 unsigned       ``PERIOD``
+drift                  24-bit signed        2^-24 cycle per chip
+minimum period         24-bit unsigned      whole core cycles
+position offset        10.10 unsigned       20 bits
+tap delay, span        10.10 unsigned       20 bits
+tap gain               12-bit signed each   I and Q, Q1.11 (2047 is nearly 1.0)
+template sample        12-bit signed each   I and Q
+output sample          14-bit signed each   ``dac_i``, ``dac_q``
+=====================  ===================  ==========================================
+
+Times are compared with serial-number arithmetic: ``a`` is before ``b`` when
+the difference ``a - b``, taken modulo the field width and read as signed, is
+negative. Event times use the 34-bit difference, ``now`` comparisons use the
+integer part. The comparisons are valid while every time lies within 2^23
+cycles of ``now``, which the scenario must respect.
+
+Time base
+---------
+
+The time base holds ``now`` and a ``running`` flag, both cleared by a core
+reset. ``start`` is registered once at the port. If the registered ``start``
+is high at a rising edge while ``running`` is low, ``running`` is set at that
+edge and ``now`` counts up by one at every later edge. ``now`` can be preset
+through the ``NOW`` register while ``running`` is low. Only a core reset ends a
+run.
+
+Output sample n is the sum of all pulses at integer time n. The launch
+registers are updated at the same edge as ``now``: after the edge at which
+``now`` becomes n, ``dac_i``, ``dac_q`` and ``dac_marker`` carry output sample
+n. While ``running`` is low every lane is 0.
+
+Source engines
+--------------
+
+Each of the 16 engines holds these parameters, written by scenario ``SETP``
+commands while the source is disabled.
+
+======  ===========  ==========  ================================================
+id      name         reset       content
+======  ===========  ==========  ================================================
+0       PERIOD       1.0         chip period, 24.24, changed by DRIFT at every chip
+1       DRIFT        0           signed change of PERIOD per chip, 2^-24 cycle units
+2       MINPER       1           lowest PERIOD, whole cycles
+3       OFFSET       0           position offset, 10.10
+4       SPAN         0           largest tap delay, 10.10
+5       NTAPS        0           number of taps less one (0 to 7)
+6       LASTCHIP     511         index of the last chip of the code (0 to 511)
+7       START        0           first chip time relative to ``now`` at enable, 24.24
+======  ===========  ==========  ================================================
+
+A write is refused, and ``ERROR.PARAM_REFUSED`` is set, when the source is
+enabled, or when the new value would break one of these rules:
+
+* ``PERIOD >= MINPER`` (MINPER taken as 24.24 with a zero fraction),
+* ``OFFSET + SPAN < MINPER`` (all in 24.10 with zero extension).
+
+So the parameters must be written in the order PERIOD, MINPER, then SPAN and
+OFFSET when MINPER rises, and in the reverse order when it falls.
+
+Enable. When ``ENABLE`` names a disabled source, its chip time becomes
+``{now, 24'b0} + START`` (modulo 2^48), the chip index and tap cursor become 0,
+and the engine fetches the position and polarity code words of chip word 0.
+PERIOD is not reloaded, so a source enabled again continues at its drifted
+period.
+
+Event time. For chip c with position bit p and polarity bit q, tap k has the
+event time::
+
+    t = acc[47:14] + (p ? OFFSET : 0) + delay_k
+
+in 24.10 arithmetic modulo 2^34, where ``acc[47:14]`` truncates the chip time.
+Tap 0 has delay 0, and the delay of tap k+1 comes from the tap word of tap k.
+The delay field of the last tap's word is not used. A delay above SPAN is
+replaced by SPAN and sets ``ERROR.TAP_CLAMPED``. The event carries the complex
+gain of tap k's word and the polarity bit q.
+
+Chip advance. After the event of tap ``NTAPS``, the engine moves to the next
+chip::
+
+    acc    = acc + PERIOD                      (48 bits, modulo 2^48)
+    PERIOD = max(PERIOD + sext(DRIFT), MINPER)  (on a clamp ERROR.DRIFT_LIMIT is set)
+    chip   = (chip == LASTCHIP) ? 0 : chip + 1
+
+The new chip time uses the PERIOD before the drift is added. When the chip
+index enters a new 32-chip word (including the wrap to 0), the engine fetches
+the new code words before it offers the next event. Because PERIOD never falls
+below MINPER and every tap delay is at most SPAN, the last tap of a chip
+(at most OFFSET + SPAN after the chip time) always lies before the first tap
+of the next chip (at least MINPER after it). Each engine's events therefore
+come out in time order, provided the taps of a source are stored with
+increasing delays.
+
+Code words. Position and polarity codes each occupy one 256 x 32 SRAM. Source
+s, chip c uses word ``{s, c[8:5]}``, bit ``c[4:0]``. A position bit of 1 adds
+OFFSET to the chip's events; a polarity bit of 1 negates the chip's pulses.
+
+Tap words. The tap SRAM (128 x 64) holds word ``{s, k}`` for source s, tap k:
+
+=========  ===============================================
+bits       field
+=========  ===============================================
+[11:0]     gain I of tap k
+[23:12]    gain Q of tap k
+[43:24]    delay of tap k+1, 10.10
+[63:44]    reserved, written as 0
+=========  ===============================================
+
+Selector and generator
+----------------------
+
+An engine offers its next event when it is enabled, its key is valid, and the
+event time's integer part lies less than H cycles ahead of ``now``
+(``t_int - now < H``, signed). An engine whose key is behind ``now`` also
+offers it. The selector picks the earliest offered event, the lower source
+index on equal times, in a pipelined tree. The chosen engine's key is marked
+busy until the generator returns the next delay, so each engine has at most
+one event in flight.
+
+The generator reads the tap word of the chosen engine and tap, forms the event
+(time, gain, polarity) and passes it to the merge queue, one event per cycle at
+most. When the queue is full the generator holds its events and the selector
+stops; no event is lost. It then returns delay_{k+1} to the engine, which
+computes its next key, or advances the chip.
+
+The horizon H sets how far ahead events enter the queue. An event must reach
+the queue before its release window opens (L + W cycles ahead), and the queue
+must not fill at the rated rate. With the selector and generator latency P
+(the RTL's figure, at most 8 cycles) and the engine turnaround R (at most 8
+cycles between two events of one engine), a burst of b events of one source
+sharing one cycle needs ``H >= L + W + P + b * R``; four such taps need
+H >= 19 + 8 + 32 = 59 in the worst case, and the rated workload (taps at least
+8 cycles apart) needs H >= 35. At one event every 4 cycles the queue holds
+about ``(H - L) / 4`` events beyond those already released, 10 at H = 48, so
+the default H = 48 leaves 6 entries for bursts. H is a register so that a
+scenario with denser taps can trade queue room for lead.
+
+Merge queue
+-----------
+
+The queue holds up to 16 events in time order, entry 0 earliest. An event
+carries its 24.10 time, 12-bit gain I and Q, and its polarity. An incoming
+event is registered and then copied to every entry. Each entry compares the
+incoming time with its own and takes one of: hold, shift toward the head,
+shift away from the head, or the incoming event. An incoming event goes behind
+every entry with an equal time, so equal times keep arrival order. Insertion
+takes one cycle.
+
+In every cycle the head (entry 0) with ``d = t_int - now``:
+
+* is dropped when ``d <= L + 1`` (it can no longer issue on time, because the
+  voice needs one cycle to register it before the issue cycle); the late
+  counter increments. If entry 1 is then releasable it is released in the same cycle,
+  so that a drop never costs an on-time event its release slot;
+* otherwise is released to a voice when ``d <= L + W`` and a voice can take
+  it.
+
+An incoming event that is already late (``d <= L + 1`` when it reaches the queue)
+is dropped and counted instead of inserted. The queue deasserts ready to the
+generator while it is full.
+
+A voice can take an event when its pending register is empty and its current
+pulse ends before the event's issue cycle (the pulse's last read is no later
+than ``t_int - L - 1``). Of the voices that can take it, the lowest-numbered
+one does. Releases therefore happen at ``L + 2 <= d <= L + W``, seven cycles
+for W = 8, so N events that share one cycle are all released on time when the
+voices are idle, for every N up to 7 (W >= N - 1 with a cycle to spare).
+
+Voices
+------
+
+Each voice has a pending-event register and an active pulse. The pending
+event issues in the cycle in which ``now == t_int - L``: the voice presents
+template address ``{k, phase}`` for k = 0 to 15 in 16 consecutive cycles,
+where ``phase = frac[9:6]`` and the interpolation weight is ``w = frac[5:0]``.
+A voice with back-to-back events issues the next in the cycle after its 16th
+read, so N voices sustain one event every 16/N cycles.
+
+A template word holds phase p and p+1 of sample k:
+
+=========  ===============================
+bits       field
+=========  ===============================
+[11:0]     I of phase p (a_I)
+[23:12]    Q of phase p (a_Q)
+[35:24]    I of phase p+1 (b_I)
+[47:36]    Q of phase p+1 (b_Q)
+[63:48]    reserved, written as 0
+=========  ===============================
+
+Phase 16 of sample k is phase 0 of sample k+1; the table is loaded so.
+
+Arithmetic, with ``>>>`` an arithmetic shift (floor)::
+
+    x   = (a * 64 + (b - a) * w + 32) >>> 6            for I and Q, 12 bits
+    p_I = x_I * g_I - x_Q * g_Q                         25 bits
+    p_Q = x_I * g_Q + x_Q * g_I
+    y   = (p + 1024) >>> 11                             14 bits
+    y   = polarity ? -y : y
+
+x lies between a and b, so it needs no saturation, and |y| <= 4096.
+
+Pipeline from issue to pin (edges counted from the end of the issue cycle):
+
+====  ==========================================
+edge  register
+====  ==========================================
+1     template SRAM (read data)
+2     read data register
+3     interpolation product
+4     interpolation sum and rounding
+5     gain products
+6     gain sums
+7     rounding, polarity, voice output register
+8     summation, first adder stage
+9     summation, second adder stage
+10    rounding and saturation
+11    launch register
+====  ==========================================
+
+The address register is loaded at the edge that begins the issue cycle. L = 11.
+
+Summation and output
+--------------------
+
+The sum of the N voice outputs (idle voices give 0) is rounded and saturated::
+
+    S   = sum over voices of y_v
+    out = clamp((S + 1) >>> 1, -8192, 8191)
+
+for I and Q alike. Output sample n is therefore::
+
+    out(n) = clamp((sum over played events e with 0 <= n - t_e < 16 of y(e, n - t_e) + 1) >>> 1)
+
+where ``t_e`` is the event's integer time. An event that was dropped adds
+nothing.
+
+Frame marker
+------------
+
+A ``MARK`` command with time T makes ``dac_marker`` high for exactly output
+sample T. One marker is held at a time; a second ``MARK`` waits until the held
+marker has been output. A marker time more than 2^23 cycles behind ``now`` is
+never output (the wrap rule), and one already behind ``now`` when it is
+received is discarded and sets ``ERROR.MARK_LATE``.
+
+Throughput
+----------
+
+The rated workload is a periodic event train at one event every 4 cycles: 16
+sources with equal chip periods whose starts are 4 cycles apart. N = 4 voices
+are exactly saturated by it, so every voice plays back to back and none may
+lose a cycle. ``events_per_kcycle`` counts issued events per 1000 cycles over a
+steady window after the first issue (at least 250); ``late_events`` counts
+drops over the whole run (0). Drifting sources, whose pulses can overlap more
+than N deep, are a separate run whose loss is reported.
+
+Resets and crossings
+--------------------
+
+The three domains, their resets and the crossings are specified with the ports
+in the Ylivieska-PGEN interface document, section Resets.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle with height 1.2 times its width, the long sides on
+the east and west. The core is sized for 56% utilization (standard cells of
+the scan-inserted netlist plus macros, over the core area) at the first
+synthesis and fixed at RTL freeze. Data flows west to east:
+
+* the FIFO sits at the middle of the west edge, its pins toward the stream
+  registers;
+* the code and tap SRAMs stand along the south-west, pins toward the generator;
+* engines, selector and merge queue fill the centre;
+* the template banks stand in facing pairs in the north-east and south-east
+  corners, mirrored so that the pins of a pair face the channel that holds
+  their two voices;
+* summation and launch registers sit between the pairs at the middle of the
+  east edge, each launch register in front of its pin.
+
+Signals route on M1 to M7; M8 and M9 carry the supply straps and the block's
+supply pins.
+
+clk_core enters at the middle of the north edge and is built as one balanced
+tree over every register and SRAM clock pin (skew at most 80 ps, insertion
+delay at most 350 ps at SS). The 29 launch registers and the clk_fwd clock gate
+hang on one leaf branch. clk_fwd leaves through an ICG cell whose enable is the
+register ``CTRL.FWD_EN``; its clock-to-output (ICGx1: 66.4 ps SS, 31.8 ps FF)
+tracks the launch registers' clock-to-Q (SDFHx1: 61.9 ps SS, 33.8 ps FF), and
+every lane and clk_fwd leaves through the same output buffer type.
+
+Budgets
+-------
+
+Stage budget at SS (888.8 ps period):
+
+=================================  ========
+item                               ps
+=================================  ========
+period                             888.8
+setup uncertainty                  -30.0
+clock-to-Q (SDFHx1, SS)            -61.9
+setup (SDFHx1, SS)                 -25.6
+OCV on the launch and capture
+clock paths, 5% of about 350       about -35
+=================================  ========
+
+This leaves about 735 ps, and about 700 ps after the 5% data derate, for a
+path inside a region. A stage that crosses regions (queue to the voice
+channels, voices to the summation, register window to the banks) can see the
+whole 80 ps of allowed skew, and is budgeted at about 620 ps.
+
+SRAM reads take 218 ps clock-to-Q in the typical view, 240 ps with the 10%
+derate; every figure that rests on the SRAMs' typical-only views is an
+estimate.
+
+Lane window. Each lane and clk_fwd leave from the same leaf branch, so the
+difference at the pins is the launch register's clock-to-Q against the ICG's,
+plus the output buffers and wires, which are matched. At SS the cell
+difference is 66.4 - 61.9 = 4.5 ps, at FF 33.8 - 31.8 = 2.0 ps. With 5% OCV
+on about 150 ps of unshared path (about 7.5 ps per side) and 8 ps of
+uncertainty on each side, a lane lies within about 20 ps of clk_fwd at SS and
+18 ps at FF, inside the 35 ps window.
+
+Scan
+----
+
+Every register is a scan flop after the floorplan; chains are stitched by
+location after the first global placement: 6 chains on clk_core, 1 on
+clk_seq, 1 on clk_cfg. No chain mixes domains or ends on a synchronizer's
+first stage. ``scan_en`` is 0 in the functional mode and 1 in shift. Clock gates
+take ``scan_en`` as their test enable.
