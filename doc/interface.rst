@@ -71,7 +71,10 @@ Scenario stream
 
 A word is transferred at a rising edge of ``clk_seq`` at which ``seq_valid``
 and ``seq_ready`` are both high. ``seq_ready`` is a register; it is low while
-the FIFO is full or while a reset handshake is in progress. ``seq_valid`` may
+the FIFO is full or while a reset handshake is in progress, and it is forced
+low from the first ``clk_seq`` cycle in which a reset of either domain is
+seen. The FIFO holds up to 130 words: 128 in the register file and 2 in the
+read side's output registers. ``seq_valid`` may
 be asserted at any time and need not wait for ``seq_ready``. Words pass through
 a 128-entry FIFO to the scenario decoder, which executes at most one command
 per core cycle in arrival order.
@@ -92,8 +95,11 @@ others  -       ignored, ``ERROR.BAD_OPCODE`` is set
 Parameter ids and their checks are in the Ylivieska-PGEN specification,
 section Source engines. A source named in both masks of one ``ENABLE`` is
 disabled. Enabling an enabled source and disabling a disabled one do nothing.
-A disabled source offers no more events; those already in the queue or in a
-voice still play. ``WAIT`` and ``MARK`` hold the decoder, and the words behind
+A disabled source offers no more events, but one event offered before the
+disable may still enter the queue; events already in the queue or in a voice
+still play. A ``SETP`` with a parameter id of 8 to 15 sets
+``ERROR.BAD_OPCODE``, and bits above a parameter's width are ignored. The
+decoder executes nothing in the cycle after a ``SETP``. ``WAIT`` and ``MARK`` hold the decoder, and the words behind
 them stay in the FIFO.
 
 Register port
@@ -130,8 +136,11 @@ address        name           access  reset         content
                                                     [4] MARK_LATE, [5] NOW_REFUSED
 0x0005         LATE_COUNT     RO/C    0             events dropped; any write clears it
 0x0006         ISSUE_COUNT    RO/C    0             events issued by voices; any write clears it
-0x0007         NOW            RW      0             [23:0] ``now``; a write while running is
-                                                    refused and sets ERROR.NOW_REFUSED
+0x0007         NOW            RW      0             [23:0] ``now``; a write that takes effect
+                                                    while running is refused and sets
+                                                    ERROR.NOW_REFUSED;
+                                                    written only while the queue and the
+                                                    voices are empty
 0x0008         STAGE_HI       RW      0             upper 32 bits of a 64-bit table word
 0x1000-0x10FF  POS_CODE       RW      -             position code SRAM, word ``{source, c[8:5]}``
 0x1100-0x11FF  POL_CODE       RW      -             polarity code SRAM, same layout
@@ -142,12 +151,15 @@ address        name           access  reset         content
 0x2300-0x23FF  TEMPLATE3      RW      -             voice 3 (and 0x2400, 0x2500 for N = 5, 6)
 =============  =============  ======  ============  =========================================
 
-The two counters saturate at 2^32 - 1.
+The two counters saturate at 2^32 - 1. STATUS[1] is 1 when neither the
+register file nor the FIFO's output registers hold a word.
 
 64-bit table words. A write to a TAPS or TEMPLATE address stores
 ``{STAGE_HI, cfg_wdata}``. A read returns bits [31:0] and loads bits [63:32]
 into STAGE_HI, from which a second access reads them. STAGE_HI is one register
-shared by every access.
+shared by every access. POS_CODE and POL_CODE accesses are 32 bits wide and
+leave STAGE_HI unchanged. ``cfg_rdata`` keeps its last value after ``cfg_ack``
+falls and is 0 after a register port reset.
 
 SRAM contents are not initialised by a reset; the scenario loads them before
 it enables a source.
@@ -245,13 +257,16 @@ state      leaves when                                                   stop le
 =========  ============================================================  =========
 RUN        its own reset is active, or the other side's stop is seen:    0
            reads or writes stop at once, and ``seq_ready`` falls
-STOP       the other side's stop is seen: its own pointer is cleared     1
+STOP       the other side's stop is seen: its own pointer is cleared and  1
+           held at zero through CLEARED
 CLEARED    its own reset has ended and the other side's pointer is seen  1
            as 0
 RELEASE    the other side's stop is seen low: back to RUN                0
 =========  ============================================================  =========
 
-A side clears its pointer only after the other side has stopped, and resumes
+Each side sees the resets of both domains through its own synchronizers, and
+leaves RUN or RELEASE for STOP when it sees either. A side clears its pointer
+only after the other side has stopped, and resumes
 only after it has seen the other side's pointer at zero and its stop low, so
 neither side can read a stale word or a pointer that is about to be cleared.
 STATUS[2] is 1 while the read side is in RUN.
@@ -270,4 +285,10 @@ acknowledge when the synchronized request is low. The clk_core registers of
 this crossing (acknowledge and read data) are reset by ``rst_cfg_n``, through
 its synchronizer in clk_core, and not by ``rst_core_n``. A core reset therefore
 neither loses an acknowledge nor forgets that an access was done, and an
-access that had not taken effect is performed once after the reset.
+access that had not taken effect is performed once after the reset. A table
+write takes effect in the cycle in which its SRAM is written, and the unit
+that owns the SRAM signals it in that same cycle, so the write and the
+acknowledge cannot be separated by a reset. A table write performed after a
+core reset uses STAGE_HI at its reset value, 0, because the reset cleared it.
+After a register port reset the core starts no access until it has seen the
+request level low.

@@ -102,9 +102,9 @@ OFFSET when MINPER rises, and in the reverse order when it falls.
 
 Enable. When ``ENABLE`` names a disabled source, its chip time becomes
 ``{now, 24'b0} + START`` (modulo 2^48), the chip index and tap cursor become 0,
-and the engine fetches the position and polarity code words of chip word 0.
-PERIOD is not reloaded, so a source enabled again continues at its drifted
-period.
+and the engine reads the position and polarity bits of chip 0. ``now`` is
+taken in the cycle after the decoder executes the ``ENABLE``. PERIOD is not
+reloaded, so a source enabled again continues at its drifted period.
 
 Event time. For chip c with position bit p and polarity bit q, tap k has the
 event time::
@@ -124,18 +124,19 @@ chip::
     PERIOD = max(PERIOD + sext(DRIFT), MINPER)  (on a clamp ERROR.DRIFT_LIMIT is set)
     chip   = (chip == LASTCHIP) ? 0 : chip + 1
 
-The new chip time uses the PERIOD before the drift is added. When the chip
-index enters a new 32-chip word (including the wrap to 0), the engine fetches
-the new code words before it offers the next event. Because PERIOD never falls
+The new chip time uses the PERIOD before the drift is added, and
+``PERIOD + DRIFT`` is taken modulo 2^48 before the comparison with MINPER. Because PERIOD never falls
 below MINPER and every tap delay is at most SPAN, the last tap of a chip
 (at most OFFSET + SPAN after the chip time) always lies before the first tap
 of the next chip (at least MINPER after it). Each engine's events therefore
 come out in time order, provided the taps of a source are stored with
 increasing delays.
 
-Code words. Position and polarity codes each occupy one 256 x 32 SRAM. Source
+Code bits. Position and polarity codes each occupy one 256 x 32 SRAM. Source
 s, chip c uses word ``{s, c[8:5]}``, bit ``c[4:0]``. A position bit of 1 adds
 OFFSET to the chip's events; a polarity bit of 1 negates the chip's pulses.
+The engine reads the two bits of a chip while it generates the chip before,
+so a code write takes effect from the next chip read after it.
 
 Tap words. The tap SRAM (128 x 64) holds word ``{s, k}`` for source s, tap k:
 
@@ -155,7 +156,8 @@ An engine offers its next event when it is enabled, its key is valid, and the
 event time's integer part lies less than H cycles ahead of ``now``
 (``t_int - now < H``, signed). An engine whose key is behind ``now`` also
 offers it. The selector picks the earliest offered event, the lower source
-index on equal times, in a pipelined tree. The chosen engine's key is marked
+index on equal times, in a pipelined tree, and grants at most one event per
+cycle. Keys more than 512 cycles behind ``now`` share the lowest rank. The chosen engine's key is marked
 busy until the generator returns the next delay, so each engine has at most
 one event in flight.
 
@@ -167,15 +169,16 @@ computes its next key, or advances the chip.
 
 The horizon H sets how far ahead events enter the queue. An event must reach
 the queue before its release window opens (L + W cycles ahead), and the queue
-must not fill at the rated rate. With the selector and generator latency P
-(the RTL's figure, at most 8 cycles) and the engine turnaround R (at most 8
-cycles between two events of one engine), a burst of b events of one source
-sharing one cycle needs ``H >= L + W + P + b * R``; four such taps need
-H >= 19 + 8 + 32 = 59 in the worst case, and the rated workload (taps at least
-8 cycles apart) needs H >= 35. At one event every 4 cycles the queue holds
-about ``(H - L) / 4`` events beyond those already released, 10 at H = 48, so
-the default H = 48 leaves 6 entries for bursts. H is a register so that a
-scenario with denser taps can trade queue room for lead.
+must not fill at the rated rate. The selector and generator take P = 5
+cycles from an engine's first eligible cycle to the event at the queue input
+(6 when a table access holds the selector), and one engine needs 7 cycles from
+one grant to the next between taps (5 across a chip advance). A burst of b
+taps of one source sharing one cycle therefore needs
+``H >= L + W + (P + 1) + 7 * (b - 1)``, 47 for b = 4, and the rated workload
+(taps at least 8 cycles apart) needs ``H >= L + W + P + 1 = 25``. At one event
+every 4 cycles the queue holds about ``(H - L - 2) / 4`` events that are not
+yet released, 9 at H = 48, which leaves 7 entries for bursts. H is a register
+so that a scenario with denser taps can trade queue room for lead.
 
 Merge queue
 -----------
@@ -183,8 +186,10 @@ Merge queue
 The queue holds up to 16 events in time order, entry 0 earliest. An event
 carries its 24.10 time, 12-bit gain I and Q, and its polarity. An incoming
 event is registered and then copied to every entry. Each entry compares the
-incoming time with its own and takes one of: hold, shift toward the head,
-shift away from the head, or the incoming event. An incoming event goes behind
+incoming time with its own and takes one of: hold, shift toward the head by
+one or two entries, shift away from the head, or the incoming event. The shift
+by two serves a dropped head with entry 1 released in the same cycle. An
+incoming event goes behind
 every entry with an equal time, so equal times keep arrival order. Insertion
 takes one cycle.
 
@@ -197,9 +202,12 @@ In every cycle the head (entry 0) with ``d = t_int - now``:
 * otherwise is released to a voice when ``d <= L + W`` and a voice can take
   it.
 
-An incoming event that is already late (``d <= L + 1`` when it reaches the queue)
-is dropped and counted instead of inserted. The queue deasserts ready to the
-generator while it is full.
+An incoming event is judged in the cycle after it is accepted, while it is in
+the queue's input register: it is dropped and counted if ``d <= L + 1``, and
+otherwise inserted at the end of that cycle. Ready to the generator is a
+register; it is low while the entries and the input register together hold 16
+events. In the cycle after a change of ``now`` other than a count by one, the
+queue neither releases nor drops.
 
 A voice can take an event when its pending register is empty and its current
 pulse ends before the event's issue cycle (the pulse's last read is no later
@@ -237,10 +245,12 @@ Arithmetic, with ``>>>`` an arithmetic shift (floor)::
     x   = (a * 64 + (b - a) * w + 32) >>> 6            for I and Q, 12 bits
     p_I = x_I * g_I - x_Q * g_Q                         25 bits
     p_Q = x_I * g_Q + x_Q * g_I
-    y   = (p + 1024) >>> 11                             14 bits
+    y   = (p + 512) >>> 10                              14 bits
     y   = polarity ? -y : y
 
-x lies between a and b, so it needs no saturation, and |y| <= 4096.
+x lies between a and b, so it needs no saturation, and |y| <= 8190. One voice
+at full scale reaches half the output range after the summation's halving,
+so two coherent full-scale pulses saturate the output.
 
 Pipeline from issue to pin (edges counted from the end of the issue cycle):
 
@@ -282,9 +292,10 @@ Frame marker
 
 A ``MARK`` command with time T makes ``dac_marker`` high for exactly output
 sample T. One marker is held at a time; a second ``MARK`` waits until the held
-marker has been output. A marker time more than 2^23 cycles behind ``now`` is
-never output (the wrap rule), and one already behind ``now`` when it is
-received is discarded and sets ``ERROR.MARK_LATE``.
+marker has been output. A ``MARK`` whose time is less than two cycles ahead of
+``now`` when it is executed (``T - now < 2``, signed) is discarded and sets
+``ERROR.MARK_LATE``, and so is a held marker that a write to ``NOW`` has
+passed. Marker times obey the 2^23 rule like every other time.
 
 Throughput
 ----------

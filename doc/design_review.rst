@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+Ylivieska-PGEN specification or interface document (or the reason for none),
+and the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two taps 0.4 cycle apart share one integer time. With release only in
+       the exact cycle, the second is dropped while three voices are idle.
+     - high
+     - Each voice has a pending register; the queue releases up to L + W
+       ahead (W = 8 >= N - 1) and the voice issues in the exact cycle. A late
+       head is dropped in the same cycle as entry 1 is released.
+     - ``same_cycle``
+   * - R2
+     - The selector ordered engines by chip time, so all taps of a chip shared
+       one key and a later source's first tap waited behind them and was
+       dropped.
+     - high
+     - Each engine keeps the true time of its next event; a tap word holds
+       tap k's gain and tap k+1's delay, so one read refills the key.
+     - ``spread_taps``, ``workload``
+   * - R3
+     - A short core reset during traffic replays executed commands; a stream
+       reset drops the Gray pointer on one edge and the core reads a stale
+       word.
+     - high
+     - Four-state flush handshake per side: stop first, clear the own pointer
+       only after the other side stopped, resume only after seeing the other
+       pointer at zero. Minimum reset width stated.
+     - ``resets``
+   * - R4
+     - Toggle handshakes on the register port replay the last write after a
+       core reset, or invent an access after a port reset.
+     - high
+     - Four-phase levels; the core side's acknowledge and read data reset with
+       the register port's reset only; the access and the acknowledge take
+       effect in one cycle.
+     - ``resets``
+   * - R5
+     - Position offset plus tap span beyond the chip period puts a chip's last
+       tap after the next chip's first.
+     - medium
+     - Writes that break OFFSET + SPAN < MINPER <= PERIOD are refused with
+       ERROR.PARAM_REFUSED; tap delays above SPAN are clamped.
+     - ``offset_bound``
+   * - R6
+     - A table load into a busy single-port SRAM either stalls the port for a
+       whole run or corrupts a played sample.
+     - medium
+     - Code and tap loads take one generator cycle within 4 cycles; a template
+       load waits until its voice is idle while the queue gives that voice
+       nothing. Bounds and losses in the interface document.
+     - ``table_loads``
+   * - R7
+     - The rated rate is exactly the ceiling of 4 voices, and drifting sources
+       overlap more than N deep.
+     - medium
+     - The rated workload is the periodic train over a steady window; drift is
+       a separate run whose loss is reported.
+     - ``workload``, ``drift``
+   * - R8
+     - A plain buffer as the clk_fwd cell leaves 37.5 ps at SS between lane
+       and clock, beyond the 35 ps window.
+     - medium
+     - clk_fwd leaves through an ICG with a registered enable, matched to the
+       launch register's clock-to-Q; one output buffer type for all pins.
+     - per-lane arrival table at SS and FF; sign-off port check on ``dac_*``
+   * - R9
+     - The cell limit of 100,000 is twice the estimate.
+     - medium
+     - None: the limit is a ceiling. The size is held to about 50,000 placed
+       instances by the recorded counts and the outline fixed at RTL freeze.
+     - cell counts in runs/
+   * - R10
+     - Shift-mode uncertainty, shift port budgets, the crossing bound and the
+       clk_fwd uncertainty are not in the requirements.
+     - medium
+     - Shift uncertainty is per clock. The others stand as written
+       interpretations with their reasons in the limits.
+     - early sign-off check of the constraints in CI
+   * - R11
+     - The stage budget ignored the 80 ps of allowed skew on paths between
+       regions.
+     - medium
+     - Stages that cross regions are budgeted at about 620 ps.
+     - placed timing at SS, worst cross-region paths in runs/
+   * - R12
+     - The register file's Liberty view was said to be missing.
+     - low
+     - Only its simulation model is written by the project.
+     - sign-off macros check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A write has raised the request level when the core is reset. If the
+       core's edge detector loads its synchronized input at reset it sees no
+       edge, never performs the write, and the port hangs.
+     - high
+     - No edge detector: the core performs an access while the synchronized
+       request is high and its own acknowledge is low, and sets the
+       acknowledge in the cycle the access takes effect. That acknowledge is
+       reset only by the register port's reset.
+     - ``resets``
+   * - S2
+     - A stream reset clears the write pointer and raises the clear request on
+       separate synchronizers; if the pointer arrives first the core reads a
+       stale word. A core reset leaves ``seq_ready`` high for up to 3.75 ns.
+     - high
+     - A side stops first, clears its pointer only after the other side has
+       stopped, and resumes only after seeing the other pointer at zero. The
+       commands discarded by a flush are exactly those accepted before
+       ``seq_ready`` fell.
+     - ``resets``
+   * - S3
+     - Drift accumulated over 2^19 chips halves the period, so the next chip's
+       first tap falls before this chip's last and is dropped at every chip.
+     - medium
+     - PERIOD is clamped at MINPER, with ERROR.DRIFT_LIMIT, and OFFSET + SPAN
+       is checked against MINPER whenever any of them is written.
+     - ``offset_bound``
