@@ -1,0 +1,56 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+
+# messages that --no-guess would stop at although they are meant: the lane window's multicycle pair
+# (STA-9737, STA-9740) and its output delay whose -min lies above its -max (STA-3438), and the count of
+# unconstrained endpoints (STA-9764), which counts the clk_fwd port; the stages check that list themselves.
+PNR_ALLOW := STA-9737,STA-9740,STA-3438,STA-9764
+
+# checks that end each stage; setup is left to the reports until the clock tree is built
+PNR_CHECKS := clocked
+PNR_CHECKS.5_grid := clocked power_grid
+PNR_CHECKS.9_detail_place := clocked placement power_grid
+
+# synthesis
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { grep -E '^ERROR' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+# layout stages; --no-guess stops a stage at a constraint that matches nothing
+$(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage $*"
+	@printf 'check_run {%s}\nsource flow/%s.tcl\n' "$(or $(PNR_CHECKS.$*),$(PNR_CHECKS))" $* > $(FLOW_DIR)/$*.run.tcl
+	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/$*.log $(FLOW_DIR)/$*.run.tcl > /dev/null \
+	    || { tail -25 $(FLOW_DIR)/logs/$*.log; exit 1; }
+
+# equivalence of the stitched netlist with the RTL, scan held off and scan_out taken off both sides
+equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+	    --findings $(EQUIV_DIR)/in/findings.txt --remove-port scan_out $(RTL) 2> $(EQUIV_DIR)/ref.log
+	sed -e '1,/);/{/^ *scan_out,$$/d;s/,\( *\)scan_out);/);/}' \
+	    -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	    $(FLOW_DIR)/8_scan_stitch.v > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_seq', 'clk_cfg']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -5 eqcheck.log; exit 1; }
+	@grep Verdict $(EQUIV_DIR)/eqcheck.log
