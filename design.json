@@ -84,9 +84,12 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/settings/common.tcl",
     "sdc": [
-      "constraints/pgen_func.sdc"
+      "constraints/clocks_func.sdc",
+      "constraints/electrical.sdc",
+      "constraints/interfaces_func.sdc",
+      "constraints/crossings.sdc"
     ]
   },
   "goal": null,

@@ -14,19 +14,28 @@ module pgen_out (
 );
 
   logic fwd_enable_q;
+  logic [13:0] launch_i_n;
+  logic [13:0] launch_q_n;
+  logic launch_marker_n;
 
   // launch registers
+  // The registers hold the complement, because the scan flop has only an
+  // inverted output: each pin is then driven by its flop with no gate between.
   always_ff @(posedge clk) begin
     if (rst || !running) begin
-      dac_i <= '0;
-      dac_q <= '0;
-      dac_marker <= 1'b0;
+      launch_i_n <= '1;
+      launch_q_n <= '1;
+      launch_marker_n <= 1'b1;
     end else begin
-      dac_i <= sum_i;
-      dac_q <= sum_q;
-      dac_marker <= marker;
+      launch_i_n <= ~sum_i;
+      launch_q_n <= ~sum_q;
+      launch_marker_n <= ~marker;
     end
   end
+
+  assign dac_i = ~launch_i_n;
+  assign dac_q = ~launch_q_n;
+  assign dac_marker = ~launch_marker_n;
 
   // forwarded clock
   always_ff @(posedge clk) begin

@@ -1,0 +1,14 @@
+# global placement
+set place_density 0.68
+set routing_adjustment 0.25
+
+# repair
+set setup_margin 0
+set input_buffer BUFx2_ASAP7_75t_L
+set output_buffer BUFx4f_ASAP7_75t_L
+
+# clk_fwd before the tree: ICGx1 clock to output at SS (66.4 ps) and one port buffer, in ps
+set forward_clock_latency 105
+
+# reports
+set report_paths 20

@@ -1,0 +1,22 @@
+# flops and their scan twins
+set plain_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_flop_format {SDFHx%s_ASAP7_75t_%s}
+set scan_enable_port scan_en
+
+# chains: index, clock port; scan_in[index] and scan_out[index] belong to it
+set chains {
+    0 clk_core
+    1 clk_core
+    2 clk_core
+    3 clk_core
+    4 clk_core
+    5 clk_core
+    6 clk_seq
+    7 clk_cfg
+}
+
+# a chain may pass a synchronizer's first stage but never end on one
+set first_stage_pattern {u_sync.*(stage1|meta)}
+
+# flops are taken in rows of this height, in serpentine order
+set stitch_row_height 10.0
