@@ -79,3 +79,13 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# continuous integration: sign-off of the sources and bench, the flow to placement, equivalence and the early check
+CI_CHECKS ?= lock,design,bench
+.PHONY: ci
+ci:
+	CI_CHECKS=$(CI_CHECKS) scripts/ci.sh
+
+# small copies of the layout pictures for the documents (ImageMagick)
+doc/pgen_%.png: $(BUILD)/pgen_%.png
+	convert $< -resize 480x -colors 16 $@

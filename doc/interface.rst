@@ -8,33 +8,33 @@ The function behind them is given in the Ylivieska-PGEN specification.
 Ports
 -----
 
-=================  =====  =========  ====  ==================================================
-port               dir    clock      edge  function
-=================  =====  =========  ====  ==================================================
-``clk_core``       in     -          N     core clock, 1.125 GHz
-``rst_core_n``     in     async      N     core domain reset, active low
-``start``          in     clk_core   N     start of the time base, registered at the pin
-``clk_cfg``        in     -          N     register port clock, 200 MHz
-``rst_cfg_n``      in     async      N     register port reset, active low
-``cfg_req``        in     clk_cfg    N     access request, held until ``cfg_ack``
-``cfg_we``         in     clk_cfg    N     1 for a write
-``cfg_addr[15:0]`` in     clk_cfg    N     word address
-``cfg_wdata[31:0]`` in    clk_cfg    N     write data
-``cfg_ack``        out    clk_cfg    N     access done, held until ``cfg_req`` falls
-``cfg_rdata[31:0]`` out   clk_cfg    N     read data, valid while ``cfg_ack`` is high
-``clk_seq``        in     -          W     scenario stream clock, 800 MHz
-``rst_seq_n``      in     async      W     stream domain reset, active low
-``seq_valid``      in     clk_seq    W     command word valid
-``seq_data[63:0]`` in     clk_seq    W     command word
-``seq_ready``      out    clk_seq    W     the FIFO accepts a word at this edge
-``dac_i[13:0]``    out    clk_fwd    E     in-phase output sample
-``dac_q[13:0]``    out    clk_fwd    E     quadrature output sample
-``dac_marker``     out    clk_fwd    E     frame marker, high for one sample
-``clk_fwd``        out    -          E     forwarded clk_core, edge-aligned with the lanes
-``scan_en``        in     -          S     scan shift enable, 0 in functional mode
-``scan_in[7:0]``   in     -          S     scan chain inputs
-``scan_out[7:0]``  out    -          S     scan chain outputs
-=================  =====  =========  ====  ==================================================
+=====================  =====  =========  ====  ==================================================
+port                   dir    clock      edge  function
+=====================  =====  =========  ====  ==================================================
+``clk_core``           in     -          N     core clock, 1.125 GHz
+``rst_core_n``         in     async      N     core domain reset, active low
+``start``              in     clk_core   N     start of the time base, registered at the pin
+``clk_cfg``            in     -          N     register port clock, 200 MHz
+``rst_cfg_n``          in     async      N     register port reset, active low
+``cfg_req``            in     clk_cfg    N     access request, held until ``cfg_ack``
+``cfg_we``             in     clk_cfg    N     1 for a write
+``cfg_addr[15:0]``     in     clk_cfg    N     word address
+``cfg_wdata[31:0]``    in     clk_cfg    N     write data
+``cfg_ack``            out    clk_cfg    N     access done, held until ``cfg_req`` falls
+``cfg_rdata[31:0]``    out    clk_cfg    N     read data, valid while ``cfg_ack`` is high
+``clk_seq``            in     -          W     scenario stream clock, 800 MHz
+``rst_seq_n``          in     async      W     stream domain reset, active low
+``seq_valid``          in     clk_seq    W     command word valid
+``seq_data[63:0]``     in     clk_seq    W     command word
+``seq_ready``          out    clk_seq    W     the FIFO accepts a word at this edge
+``dac_i[13:0]``        out    clk_fwd    E     in-phase output sample
+``dac_q[13:0]``        out    clk_fwd    E     quadrature output sample
+``dac_marker``         out    clk_fwd    E     frame marker, high for one sample
+``clk_fwd``            out    -          E     forwarded clk_core, edge-aligned with the lanes
+``scan_en``            in     -          S     scan shift enable, 0 in functional mode
+``scan_in[7:0]``       in     -          S     scan chain inputs
+``scan_out[7:0]``      out    -          S     scan chain outputs
+=====================  =====  =========  ====  ==================================================
 
 The scan chains are stitched after synthesis; in the RTL ``scan_out`` is 0.
 
@@ -252,17 +252,17 @@ FIFO flush handshake
 Each side (write side on clk_seq, read side on clk_core) has a stop level that
 crosses to the other side through a synchronizer. Each side runs these states:
 
-=========  ============================================================  =========
-state      leaves when                                                   stop level
-=========  ============================================================  =========
-RUN        its own reset is active, or the other side's stop is seen:    0
+=========  ==============================================================  ==========
+state      leaves when                                                     stop level
+=========  ==============================================================  ==========
+RUN        its own reset is active, or the other side's stop is seen:      0
            reads or writes stop at once, and ``seq_ready`` falls
-STOP       the other side's stop is seen: its own pointer is cleared and  1
+STOP       the other side's stop is seen: its own pointer is cleared and   1
            held at zero through CLEARED
-CLEARED    its own reset has ended and the other side's pointer is seen  1
+CLEARED    its own reset has ended and the other side's pointer is seen    1
            as 0
-RELEASE    the other side's stop is seen low: back to RUN                0
-=========  ============================================================  =========
+RELEASE    the other side's stop is seen low: back to RUN                  0
+=========  ==============================================================  ==========
 
 Each side sees the resets of both domains through its own synchronizers, and
 leaves RUN or RELEASE for STOP when it sees either. A side clears its pointer

@@ -16,19 +16,19 @@ the implementation plan.
 Parameters
 ----------
 
-============================  ========  =============================================
-name                          value     meaning
-============================  ========  =============================================
-``NUM_VOICES`` (N)            4         voices and template banks (4 to 6 allowed)
-L                             11        issue-to-pin latency in core cycles
-W                             8         release window beyond L, in core cycles
-H (register ``HORIZON``)      48        generation horizon after reset, in core cycles
+============================  =========  ===============================================
+name                          value      meaning
+============================  =========  ===============================================
+``NUM_VOICES`` (N)            4          voices and template banks (4 to 6 allowed)
+L                             11         issue-to-pin latency in core cycles
+W                             8          release window beyond L, in core cycles
+H (register ``HORIZON``)      48         generation horizon after reset, in core cycles
 sources                       16
 taps per source               1 to 8
 chips per source              up to 512
 queue entries                 16
 samples per pulse             16
-============================  ========  =============================================
+============================  =========  ===============================================
 
 Number formats
 --------------
@@ -248,7 +248,8 @@ Arithmetic, with ``>>>`` an arithmetic shift (floor)::
     y   = (p + 512) >>> 10                              14 bits
     y   = polarity ? -y : y
 
-x lies between a and b, so it needs no saturation, and |y| <= 8190. One voice
+x lies between a and b, so it needs no saturation, and the magnitude of y is
+at most 8190. One voice
 at full scale reaches half the output range after the summation's halving,
 so two coherent full-scale pulses saturate the output.
 

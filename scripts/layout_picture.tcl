@@ -5,7 +5,9 @@ foreach master $::env(MEMORIES) { read_lef $platform/lef/$master.lef }
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, without the supply grid
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 if {![file exists $::env(PICTURE)]} {
     puts "no picture was written"
     exit 1

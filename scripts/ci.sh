@@ -1,0 +1,40 @@
+#!/bin/bash
+# Runs each CI step, keeps going after a failure, and ends with the count.
+set -uo pipefail
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    local report=$1
+    local wanted=$2
+    [ -f "$report" ] || { echo "no sign-off report at $report"; return 1; }
+    python3 -c "import json,sys; v=json.load(open(sys.argv[1]))['verdict']; print('verdict', v); sys.exit(0 if v in sys.argv[2].split(',') else 1)" "$report" "$wanted"
+}
+
+step "sign-off lock, design and bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
+step "flow through global placement" make ci-flow
+step "equivalence of the placed netlist" make equivalence
+step "early sign-off of the placed design" make early
+
+if [ ${#names[@]} -gt 0 ]; then
+    echo "failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
