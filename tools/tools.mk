@@ -5,12 +5,21 @@ EQCHECK := eqcheck
 # messages that --no-guess would stop at although they are meant: the lane window's multicycle pair
 # (STA-9737, STA-9740) and its output delay whose -min lies above its -max (STA-3438), and the count of
 # unconstrained endpoints (STA-9764), which counts the clk_fwd port; the stages check that list themselves.
-PNR_ALLOW := STA-9737,STA-9740,STA-3438,STA-9764
+# From the clock tree on, the memories' one typical view is read into the slow and the fast corner (STA-1140),
+# and the checks that end a stage take the first corner, the slow one, of the two loaded (STA-1556).
+# The router names the density rules of the technology LEF, which it does not apply (DRT-9890), and the antenna
+# check says that the kit has no antenna rules (ANT-9700). The timing views leave out exceptions that end at
+# ports, which are the lanes' multicycle pair (LPN-0006); the per-lane table gives that window instead.
+PNR_ALLOW := STA-9737,STA-9740,STA-3438,STA-9764,STA-1140,STA-1556,DRT-9890,ANT-9700,LPN-0006
 
 # checks that end each stage; setup is left to the reports until the clock tree is built
 PNR_CHECKS := clocked
 PNR_CHECKS.5_grid := clocked power_grid
 PNR_CHECKS.9_detail_place := clocked placement power_grid
+PNR_CHECKS.10_cts := clocked placement power_grid
+PNR_CHECKS.11_global_route := clocked placement power_grid
+PNR_CHECKS.12_detail_route := clocked routed route_violations
+PNR_CHECKS.13_final := clocked placement power_grid routed route_violations antennas
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -54,3 +63,13 @@ equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -5 eqcheck.log; exit 1; }
 	@grep Verdict $(EQUIV_DIR)/eqcheck.log
+
+# four-state simulation of a netlist from unknown state: file list $(1), top $(2), log $(3)
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ps/1ps --threads 4 --build-threads 4 > $(3) 2>&1
+
+# views, one session a corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/$(LAYOUT).odb scripts/views.tcl $$(VIEW_SDC)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_DB=$(FLOW_DIR)/$(LAYOUT).odb VIEW_SDC="$(VIEW_SDC)" \
+	    $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/views_$*.log scripts/views.tcl > /dev/null \
+	    || { tail -25 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
