@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: synth floorplan place ci-flow check-floorplan equivalence early picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final eco gds views signoff ci-flow check-floorplan equivalence early picture \
+        routed-picture clean-flow FORCE
 
 TOP := pgen
 BUILD := build
@@ -18,15 +19,25 @@ CELL_LIBS := INVBUF_%VT_SS_nldm_220122.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz A
              OA_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib
 SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIBS)))) \
              $(MEMORIES:%=$(LIB_DIR)/%.lib)
+# the memories have a typical view only, which every corner takes
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 SDC_FUNC := constraints/clocks_func.sdc constraints/electrical.sdc constraints/interfaces_func.sdc constraints/crossings.sdc
 SDC_SHIFT := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
-export FLOW_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS MEMORIES VT_FLAVOURS
+# the routed layout that GDS, views and sign-off take
+LAYOUT := 13_final
+FINAL_DEF := $(FLOW_DIR)/$(LAYOUT).def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+VIEWS_DIR := $(BUILD)/views
+export FLOW_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS FAST_LIBS TYPICAL_LIBS MEMORIES VT_FLAVOURS
 
 # layout stages and what each one reads
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
+          10_cts 11_global_route 12_detail_route 13_final 14_eco
 STAGE_COMMON := flow/open.tcl flow/settings/common.tcl $(SDC_FUNC)
+CORNER_COMMON := flow/open_corners.tcl flow/settings/common.tcl flow/settings/corners.tcl flow/report_timing.tcl $(SDC_FUNC)
 inputs.synth := design.json $(RTL) tools/synth.tcl $(SDC_FUNC)
 inputs.1_floorplan := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC_FUNC)
 inputs.2_macros := $(FLOW_DIR)/1_floorplan.odb flow/2_macros.tcl flow/settings/macros.tcl $(STAGE_COMMON)
@@ -37,6 +48,19 @@ inputs.6_scan_swap := $(FLOW_DIR)/5_grid.odb flow/6_scan_swap.tcl flow/settings/
 inputs.7_global_place := $(FLOW_DIR)/6_scan_swap.odb flow/7_global_place.tcl flow/settings/place.tcl $(STAGE_COMMON)
 inputs.8_scan_stitch := $(FLOW_DIR)/7_global_place.odb flow/8_scan_stitch.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(STAGE_COMMON)
 inputs.9_detail_place := $(FLOW_DIR)/8_scan_stitch.odb flow/9_detail_place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(STAGE_COMMON)
+inputs.10_cts := $(FLOW_DIR)/9_detail_place.odb flow/10_cts.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
+                 flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl $(CORNER_COMMON)
+inputs.11_global_route := $(FLOW_DIR)/10_cts.odb flow/11_global_route.tcl flow/flow_constraints.tcl flow/settings/place.tcl \
+                          flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(CORNER_COMMON)
+inputs.12_detail_route := $(FLOW_DIR)/11_global_route.odb flow/12_detail_route.tcl flow/settings/route.tcl $(CORNER_COMMON)
+inputs.13_final := $(FLOW_DIR)/12_detail_route.odb flow/13_final.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
+                   flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/final.tcl $(CORNER_COMMON)
+# the ECO reads sign-off's parasitics when ECO_SPEF_DIR names its folder (build/signoff/pgen/parasitics)
+ECO_SPEF_DIR ?=
+export ECO_SPEF_DIR
+inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
+                 flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
+                 flow/settings/eco.tcl $(CORNER_COMMON) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 include tools/tools.mk
 
@@ -46,6 +70,14 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_grid.odb
 
 place: $(FLOW_DIR)/9_detail_place.odb picture
+
+cts: $(FLOW_DIR)/10_cts.odb
+
+route: $(FLOW_DIR)/12_detail_route.odb
+
+final: $(FLOW_DIR)/13_final.odb routed-picture
+
+eco: $(FLOW_DIR)/14_eco.odb
 
 # the flow that CI runs: stages up to the stitched global placement, then the floorplan and scan check
 ci-flow: $(FLOW_DIR)/8_scan_stitch.odb check-floorplan
@@ -75,6 +107,53 @@ define stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# GDS: the routed DEF with the cells' layouts; the memories have none and stay as their LEF pins
+CELL_GDS := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_DIR)/$(LAYOUT).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) \
+	    $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VT_FLAVOURS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
+	        $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)) \
+	    $(addprefix --gds ,$(CELL_GDS)) --allow-empty '^fake' --out $@ > $(FLOW_DIR)/logs/gds.log
+	@cat $(FLOW_DIR)/logs/gds.log
+
+routed-picture: $(BUILD)/$(TOP)_routed.png
+
+# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and SDC; the Liberty views are written
+# from constraints without set_driving_cell, which would add the port driver to every arc
+VIEW_CORNERS := SS TT FF
+VIEW_SDC := $(SDC_FUNC:constraints/%=$(VIEWS_DIR)/sdc/%)
+views: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v \
+       $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+	@ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/$(LAYOUT).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/$(LAYOUT).v $@
+
+$(BUILD)/$(TOP)_routed.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ openroad -no_init -exit scripts/layout_picture.tcl \
+	    > $(FLOW_DIR)/logs/routed_picture.log
+
+# the whole sign-off, then the project's own checks; either failing fails the target
+SIGNOFF_CORES := 8
+signoff: $(FINAL_GDS) views routed-picture
+	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	    $(MAKE) own-checks || status=1; exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -89,3 +168,113 @@ ci:
 # small copies of the layout pictures for the documents (ImageMagick)
 doc/pgen_%.png: $(BUILD)/pgen_%.png
 	convert $< -resize 480x -colors 16 $@
+
+# own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table
+OWN_DIR := $(BUILD)/own_checks
+OWN_LAYOUT := $(or $(LAYOUT),13_final)
+OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_LAYOUT).v
+OWN_DEF ?= $(FLOW_DIR)/$(OWN_LAYOUT).def
+OWN_SPEF_SS ?= $(BUILD)/views/$(TOP)_SS.spef
+OWN_SPEF_FF ?= $(BUILD)/views/$(TOP)_FF.spef
+OWN_SCAN_INSERTED_DEF := $(FLOW_DIR)/8_scan_stitch.def
+OWN_CELL_LIBS := $(filter-out $(MEMORIES:%=$(LIB_DIR)/%.lib),$(SLOW_LIBS))
+OWN_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+OWN_MEMORY_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
+                     rtl/sim/fakeram7_128x64.sv rtl/sim/fakeregfile_128x64.sv
+# a table without parasitics is only a trial, so it stays out of doc/
+OWN_LANE_DOC := $(if $(filter none,$(OWN_SPEF_SS) $(OWN_SPEF_FF)),$(OWN_DIR)/lane_table.rst,doc/lane_table.rst)
+
+# limits of the specification
+SLVT_SHARE_MAX := 28
+CLOCK_SKEW_MAX := 80
+CLOCK_INSERTION_MAX := 350
+LANE_WINDOW := 35
+
+.PHONY: own-checks $(OWN_CHECKS:%=own-%)
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_CHECKS:%=$(OWN_DIR)/%.result) $(OWN_DIR)/summary.txt
+	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check >> $(OWN_DIR)/make.log 2>&1 || true; done
+	@for check in $(OWN_CHECKS); do \
+	    cat $(OWN_DIR)/$$check.result 2> /dev/null || echo "FAIL $$check: did not run, see $(OWN_DIR)/make.log"; \
+	done > $(OWN_DIR)/summary.txt
+	@cat $(OWN_DIR)/summary.txt
+	@! grep -qv '^PASS ' $(OWN_DIR)/summary.txt
+
+# a check passes on exit status 0 with PASS as the last verdict line of its log, and fails otherwise
+define own_result
+@line=$$(grep -E '^(PASS|FAIL) ' $(OWN_DIR)/$(1).log | tail -1 || true); \
+	status=$$(cat $(OWN_DIR)/$(1).status); \
+	if [ -z "$$line" ]; then line="FAIL $(1): no verdict in $(OWN_DIR)/$(1).log"; fi; \
+	if [ "$$status" -ne 0 ] && [[ "$$line" == PASS* ]]; then line="FAIL $(1): exit status $$status, see $(OWN_DIR)/$(1).log"; fi; \
+	echo "$$line" | tee $(OWN_DIR)/$(1).result; \
+	[[ "$$line" == PASS* ]]
+endef
+
+# scan shift through every chain, in Verilator with cell models made from the Liberty files
+own-scan:
+	@mkdir -p $(OWN_DIR)/scan
+	@status=0; { \
+	    python3 tests/scan/cell_models.py --output $(OWN_DIR)/cells.v $(OWN_CELL_LIBS) && \
+	    python3 scripts/scan_chains.py --netlist $(OWN_NETLIST) --stitched $(FLOW_DIR)/scan_chains.txt \
+	        --output $(OWN_DIR)/scan/chains.txt && \
+	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	        --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(OWN_DIR)/scan/obj \
+	        $(OWN_DIR)/cells.v $(OWN_MEMORY_MODELS) $(OWN_NETLIST) tests/scan/scan_shift_tb.sv && \
+	    $(OWN_DIR)/scan/obj/Vscan_shift_tb +chains=$(OWN_DIR)/scan/chains.txt +verilator+rand+reset+2 +verilator+seed+1; \
+	} > $(OWN_DIR)/scan.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/scan.status
+	$(call own_result,scan)
+
+# outputs known after the three resets, in the four-state simulator from unknown state
+OWN_FOUR_STATE_FILES = $(OWN_DIR)/cells.v $(OWN_MEMORY_MODELS) $(OWN_NETLIST) scripts/four_state_tb.sv
+own-four-state:
+	@mkdir -p $(OWN_DIR)/four_state
+	@status=0; { \
+	    python3 tests/scan/cell_models.py --output $(OWN_DIR)/cells.v $(OWN_CELL_LIBS) && \
+	    missing=$$(for file in $(OWN_FOUR_STATE_FILES); do [ -f $$file ] || echo $$file; done) && \
+	    { [ -z "$$missing" ] || { echo "FAIL four state: no file" $$missing; false; }; } && \
+	    printf '%s\n' $(OWN_FOUR_STATE_FILES) > $(OWN_DIR)/four_state/files.f && \
+	    { $(call FOUR_STATE_SIM,$(OWN_DIR)/four_state/files.f,four_state_tb,$(OWN_DIR)/four_state/sim.log) \
+	        || { cat $(OWN_DIR)/four_state/sim.log; false; }; } && \
+	    cat $(OWN_DIR)/four_state/sim.log; \
+	} > $(OWN_DIR)/four-state.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/four-state.status
+	$(call own_result,four-state)
+
+# standard cells and macros over the core, after the flow and at the scan-inserted netlist
+own-utilization:
+	@mkdir -p $(OWN_DIR)
+	@status=0; CHECK_DEF=$(OWN_DEF) CHECK_REFERENCE_DEF=$(OWN_SCAN_INSERTED_DEF) \
+	    openroad -no_init -exit scripts/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1 || status=$$?; \
+	    echo $$status > $(OWN_DIR)/utilization.status
+	$(call own_result,utilization)
+
+# share of SLVT cells in the final netlist
+own-vt-share:
+	@mkdir -p $(OWN_DIR)
+	@status=0; python3 scripts/vt_share.py --netlist $(OWN_NETLIST) --limit $(SLVT_SHARE_MAX) \
+	    > $(OWN_DIR)/vt-share.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/vt-share.status
+	$(call own_result,vt-share)
+
+# clk_core skew and insertion delay at SS over every register and SRAM clock pin
+own-clock-tree:
+	@mkdir -p $(OWN_DIR)
+	@status=0; CHECK_NETLIST=$(OWN_NETLIST) CHECK_SPEF=$(OWN_SPEF_SS) CHECK_LIBS="$(SLOW_LIBS)" \
+	    CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX) CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(OWN_DIR)/clock-tree.log 2>&1 || status=$$?; \
+	    echo $$status > $(OWN_DIR)/clock-tree.status
+	$(call own_result,clock-tree)
+
+# each lane against clk_fwd at its pin, at SS and FF, into the lane table
+own-lane-table:
+	@mkdir -p $(OWN_DIR)
+	@status=0; { \
+	    CHECK_NETLIST=$(OWN_NETLIST) CHECK_SPEF=$(OWN_SPEF_SS) CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=SS \
+	        LANE_OFFSETS=$(OWN_DIR)/lanes_SS.txt sta -no_init -exit scripts/lane_table.tcl && \
+	    CHECK_NETLIST=$(OWN_NETLIST) CHECK_SPEF=$(OWN_SPEF_FF) CHECK_LIBS="$(OWN_FAST_LIBS)" CHECK_CORNER=FF \
+	        LANE_OFFSETS=$(OWN_DIR)/lanes_FF.txt sta -no_init -exit scripts/lane_table.tcl && \
+	    python3 scripts/lane_table.py --window $(LANE_WINDOW) --output $(OWN_LANE_DOC) \
+	        SS=$(OWN_DIR)/lanes_SS.txt FF=$(OWN_DIR)/lanes_FF.txt; \
+	} > $(OWN_DIR)/lane-table.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/lane-table.status
+	$(call own_result,lane-table)

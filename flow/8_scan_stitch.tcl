@@ -51,10 +51,12 @@ dict for {port indexes} $chain_ports {
         set segment [lrange $ordered $first $last]
         incr number
 
-        # a chain must not end on a synchronizer's first stage
+        # a chain ends on a register with a reset, never on a synchronizer's first stage,
+        # so that scan_out is known after reset in the functional mode
         set end [expr {[llength $segment] - 1}]
-        while {$end >= 0 && [regexp $first_stage_pattern [[lindex $segment $end] getName]]} { incr end -1 }
-        if {$end < 0} { error "chain $index holds only synchronizer first stages" }
+        while {$end >= 0 && ([regexp $first_stage_pattern [[lindex $segment $end] getName]]
+                || ![regexp $chain_end_pattern [[lindex $segment $end] getName]])} { incr end -1 }
+        if {$end < 0} { error "chain $index holds no register that may end it" }
         set segment [concat [lreplace $segment $end $end] [list [lindex $segment $end]]]
 
         set net [[$block findBTerm "scan_in\[$index\]"] getNet]

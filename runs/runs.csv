@@ -1,3 +1,8 @@
 run,date,commit,stage reached,clk_core WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell area um2,cells,note
 r01,2026-12-22,d5e58a5,synthesis,-0.0498,-1.726,,,,7916,57201,first synthesis at 4 voices; sets the voice count
 r02,2026-12-22,4d623bc,detailed placement,+0.0343,0,,3,,8983,59468,ideal clocks; lanes without the inverter
+r03,2026-12-22,5696599,clock tree,+0.0293,0,+0.0144,,,9345,63136,estimate; SRAM clock pins kept as tree sinks: skew 20.7 ps and insertion 222 ps
+r04,2026-12-22,4d623bc,clock tree,,,,,,,,lane chain trials on estimates; ICGx1 passes the clock in about 20 ps at SS
+r05,2026-12-22,5696599,detailed route,,,,0,0,9417,63954,319 router markers at the register file edge before its M4 strip and M5 band
+r06,2026-12-22,5696599,sign-off,+0.0415,0,+0.0001,0,0,9417,63954,first GDS; fails mutants and record; lanes +14.6/+3.4 ps at SS
+r07,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,fails mutants only; lanes +9.7/+11.0 ps at SS; figures recorded

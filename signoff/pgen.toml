@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/pgen.v"
-def = "build/flow/9_detail_place.def"
+def = "build/flow/13_final.def"
 gds = "build/flow/final.gds"
 
 # modes

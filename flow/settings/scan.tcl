@@ -18,5 +18,8 @@ set chains {
 # a chain may pass a synchronizer's first stage but never end on one
 set first_stage_pattern {u_sync.*(stage1|meta)}
 
+# registers with a synchronous reset, by the cell type that synthesis keeps in their names
+set chain_end_pattern {\$_SDFF}
+
 # flops are taken in rows of this height, in serpentine order
 set stitch_row_height 10.0

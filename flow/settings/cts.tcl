@@ -1,0 +1,31 @@
+# clock tree cells and wires
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+
+# lanes: one leaf buffer for the launch registers and the clk_fwd gate, and one port buffer type,
+# with the cells of the matched pair named in the specification
+set lane_ports {dac_i[*] dac_q[*] dac_marker}
+set forward_port clk_fwd
+set lane_clock_buffer BUFx12f_ASAP7_75t_L
+set lane_port_buffer BUFx4f_ASAP7_75t_L
+set lane_register SDFHx1_ASAP7_75t_L
+set lane_edge_gap 0.54
+set forward_gate ICGx1_ASAP7_75t_L
+set scan_branch_buffer BUFx2_ASAP7_75t_L
+
+# ICGx1 passes the clock in about 20 ps at SS, where a lane takes about 70 ps from its register clock pin
+# through SDFHx1, so clk_fwd waits in three buffers behind the gate; with a delay cell in place of the last
+# buffer sign-off read the SS window as 14.6 ps of setup and 3.4 ps of hold, about 6 ps late
+set forward_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# memory clock pins, sinks of the clk_core tree like the register clock pins
+set memory_clock_pins {clk rclk wclk}
+
+# clocks with this many registers or fewer may be left without a tree
+set small_clock_registers 10
+
+# repair after the tree, in ps
+set cts_setup_margin 10
+set cts_hold_margin 15
