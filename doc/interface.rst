@@ -217,9 +217,11 @@ synchronous reset. ``rst_core_n`` and ``rst_seq_n`` are also synchronized into
 each other's domain, and ``rst_cfg_n`` into clk_core, because those domains
 share a crossing. At power-up all three resets are asserted together.
 
-Minimum reset width: 4 cycles of the slower clock of every crossing that the
-reset touches (rst_core_n and rst_seq_n: 4 clk_seq cycles, 5 ns; rst_cfg_n: 4
-clk_cfg cycles, 20 ns). A reset of the core or stream domain must not start
+Minimum reset width: ``rst_core_n`` and ``rst_seq_n`` 16 clk_seq cycles
+(20 ns), ``rst_cfg_n`` 4 clk_cfg cycles (20 ns). The first is set so that both
+sides of the FIFO reach CLEARED, with both pointers seen at zero, while the
+reset is still asserted; the second so that every domain sees the reset
+through its synchronizer. A reset of the core or stream domain must not start
 again until ``STATUS[2]`` shows the FIFO handshake idle.
 
 No port accepts a transfer while the logic behind it is in reset:
