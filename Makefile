@@ -26,7 +26,7 @@ SDC_FUNC := constraints/clocks_func.sdc constraints/electrical.sdc constraints/i
 SDC_SHIFT := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
-# the routed layout that GDS, views and sign-off take
+# the routed layout that GDS, views and sign-off take; LAYOUT=14_eco after a timing ECO
 LAYOUT := 13_final
 FINAL_DEF := $(FLOW_DIR)/$(LAYOUT).def
 FINAL_GDS := $(FLOW_DIR)/final.gds
@@ -151,7 +151,7 @@ $(BUILD)/$(TOP)_routed.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
 # the whole sign-off, then the project's own checks; either failing fails the target
 SIGNOFF_CORES := 8
 signoff: $(FINAL_GDS) views routed-picture
-	status=0; signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	status=0; signoff run signoff/$(TOP).toml -D layout=$(LAYOUT) -j $(SIGNOFF_CORES) || status=1; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:

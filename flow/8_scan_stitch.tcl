@@ -51,11 +51,15 @@ dict for {port indexes} $chain_ports {
         set segment [lrange $ordered $first $last]
         incr number
 
-        # a chain ends on a register with a reset, never on a synchronizer's first stage,
-        # so that scan_out is known after reset in the functional mode
-        set end [expr {[llength $segment] - 1}]
-        while {$end >= 0 && ([regexp $first_stage_pattern [[lindex $segment $end] getName]]
-                || ![regexp $chain_end_pattern [[lindex $segment $end] getName]])} { incr end -1 }
+        # A chain never ends on a synchronizer's first stage or a lane register. It ends on a register that synthesis
+        # mapped with its reset where the segment has one, so that scan_out is known after reset.
+        set end -1
+        foreach rule [list "$chain_end_pattern" {.}] {
+            set end [expr {[llength $segment] - 1}]
+            while {$end >= 0 && ([regexp $no_end_pattern [[lindex $segment $end] getName]]
+                    || ![regexp $rule [[lindex $segment $end] getName]])} { incr end -1 }
+            if {$end >= 0} break
+        }
         if {$end < 0} { error "chain $index holds no register that may end it" }
         set segment [concat [lreplace $segment $end $end] [list [lindex $segment $end]]]
 

@@ -6,3 +6,4 @@ r04,2026-12-22,4d623bc,clock tree,,,,,,,,lane chain trials on estimates; ICGx1 p
 r05,2026-12-22,5696599,detailed route,,,,0,0,9417,63954,319 router markers at the register file edge before its M4 strip and M5 band
 r06,2026-12-22,5696599,sign-off,+0.0415,0,+0.0001,0,0,9417,63954,first GDS; fails mutants and record; lanes +14.6/+3.4 ps at SS
 r07,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,fails mutants only; lanes +9.7/+11.0 ps at SS; figures recorded
+r08,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,make signoff from a clean copy; same DEF as r07; record passes; four-state own check fails

@@ -2,9 +2,13 @@ include = "signoff/pgen.limits.toml"
 design = "design.json"
 patience = 3
 
+# the routed layout: 13_final, or 14_eco after a timing ECO (make LAYOUT=14_eco signoff)
+[vars]
+layout = "13_final"
+
 [files]
 synth = "build/synth/pgen.v"
-def = "build/flow/13_final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 # modes

@@ -15,8 +15,9 @@ set chains {
     7 clk_cfg
 }
 
-# a chain may pass a synchronizer's first stage but never end on one
-set first_stage_pattern {u_sync.*(stage1|meta)}
+# a chain may pass a synchronizer's first stage but never end on one, and never ends on a lane
+# launch register, whose output must drive its pin alone
+set no_end_pattern {u_sync.*(stage1|meta)|u_out\.launch}
 
 # registers with a synchronous reset, by the cell type that synthesis keeps in their names
 set chain_end_pattern {\$_SDFF}
