@@ -71,7 +71,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=sametime",
+      "+test=offset",
+      "+test=tables",
+      "+test=rst_core",
+      "+test=rst_seq",
+      "+test=rst_cfg",
+      "+test=fifo_wrap",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
