@@ -78,9 +78,11 @@ First review
      - A plain buffer as the clk_fwd cell leaves 37.5 ps at SS between lane
        and clock, beyond the 35 ps window.
      - medium
-     - clk_fwd leaves through an ICG with a registered enable, matched to the
-       launch register's clock-to-Q; one output buffer type for all pins.
-     - per-lane arrival table at SS and FF; sign-off port check on ``dac_*``
+     - clk_fwd leaves through an ICG with a registered enable and three
+       BUFx2 cells, matched to the launch register's clock-to-Q (the ICG alone
+       passes the clock in about 20 ps at SS, far faster than the plan
+       assumed); one output buffer type for all pins.
+     - lane table at SS and FF; sign-off slack on ``dac_*``; run r04
    * - R9
      - The cell limit of 100,000 is twice the estimate.
      - medium

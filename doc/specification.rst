@@ -340,9 +340,10 @@ clk_core enters at the middle of the north edge and is built as one balanced
 tree over every register and SRAM clock pin (skew at most 80 ps, insertion
 delay at most 350 ps at SS). The 29 launch registers and the clk_fwd clock gate
 hang on one leaf branch. clk_fwd leaves through an ICG cell whose enable is the
-register ``CTRL.FWD_EN``; its clock-to-output (ICGx1: 66.4 ps SS, 31.8 ps FF)
-tracks the launch registers' clock-to-Q (SDFHx1: 61.9 ps SS, 33.8 ps FF), and
-every lane and clk_fwd leaves through the same output buffer type.
+register ``CTRL.FWD_EN``, followed by three BUFx2 cells, so that its delay from
+the leaf tracks the launch registers' clock-to-Q; every lane and clk_fwd then
+leaves through the same output buffer type (BUFx4f), placed in front of its
+pin.
 
 Budgets
 -------
@@ -370,12 +371,18 @@ derate; every figure that rests on the SRAMs' typical-only views is an
 estimate.
 
 Lane window. Each lane and clk_fwd leave from the same leaf branch, so the
-difference at the pins is the launch register's clock-to-Q against the ICG's,
-plus the output buffers and wires, which are matched. At SS the cell
-difference is 66.4 - 61.9 = 4.5 ps, at FF 33.8 - 31.8 = 2.0 ps. With 5% OCV
-on about 150 ps of unshared path (about 7.5 ps per side) and 8 ps of
-uncertainty on each side, a lane lies within about 20 ps of clk_fwd at SS and
-18 ps at FF, inside the 35 ps window.
+difference at the pins is the launch register's clock-to-Q against the delay
+of the clk_fwd cells, plus the port buffers and wires, which are matched. The
+launch register (SDFHx1) takes 60 to 71 ps from its clock to its output at SS,
+the falling output about 10 ps slower than the rising one. The ICGx1 gate
+passes the clock in about 20 ps at SS, so three BUFx2 cells follow it and
+bring clk_fwd's delay to the middle of the register's range. The remaining
+spread at SS is then about half of the 10 ps edge difference plus 5% OCV on
+about 150 ps of unshared path on each side (about 7.5 ps per side), with the
+8 ps uncertainty of clk_fwd on top, so a lane lies within about 25 ps of
+clk_fwd at SS, inside the 35 ps window. At FF the cell delays and so the
+spread are about half as large. The measured offsets are in the lane table;
+run r04 records how the chain behind the gate was chosen.
 
 Scan
 ----
