@@ -26,7 +26,7 @@ First review
      - Each voice has a pending register; the queue releases up to L + W
        ahead (W = 8 >= N - 1) and the voice issues in the exact cycle. A late
        head is dropped in the same cycle as entry 1 is released.
-     - ``same_cycle``
+     - ``sametime``
    * - R2
      - The selector ordered engines by chip time, so all taps of a chip shared
        one key and a later source's first tap waited behind them and was
@@ -34,7 +34,7 @@ First review
      - high
      - Each engine keeps the true time of its next event; a tap word holds
        tap k's gain and tap k+1's delay, so one read refills the key.
-     - ``spread_taps``, ``workload``
+     - ``workload`` (8 taps 64 cycles apart in a 512-cycle period)
    * - R3
      - A short core reset during traffic replays executed commands; a stream
        reset drops the Gray pointer on one edge and the core reads a stale
@@ -43,7 +43,7 @@ First review
      - Four-state flush handshake per side: stop first, clear the own pointer
        only after the other side stopped, resume only after seeing the other
        pointer at zero. Minimum reset width stated.
-     - ``resets``
+     - ``rst_core``, ``rst_seq``, ``rst_cfg``
    * - R4
      - Toggle handshakes on the register port replay the last write after a
        core reset, or invent an access after a port reset.
@@ -51,14 +51,14 @@ First review
      - Four-phase levels; the core side's acknowledge and read data reset with
        the register port's reset only; the access and the acknowledge take
        effect in one cycle.
-     - ``resets``
+     - ``rst_core``, ``rst_seq``, ``rst_cfg``
    * - R5
      - Position offset plus tap span beyond the chip period puts a chip's last
        tap after the next chip's first.
      - medium
      - Writes that break OFFSET + SPAN < MINPER <= PERIOD are refused with
        ERROR.PARAM_REFUSED; tap delays above SPAN are clamped.
-     - ``offset_bound``
+     - ``offset``
    * - R6
      - A table load into a busy single-port SRAM either stalls the port for a
        whole run or corrupts a played sample.
@@ -66,7 +66,7 @@ First review
      - Code and tap loads take one generator cycle within 4 cycles; a template
        load waits until its voice is idle while the queue gives that voice
        nothing. Bounds and losses in the interface document.
-     - ``table_loads``
+     - ``tables``, ``workload``
    * - R7
      - The rated rate is exactly the ceiling of 4 voices, and drifting sources
        overlap more than N deep.
@@ -129,7 +129,7 @@ Second review
        request is high and its own acknowledge is low, and sets the
        acknowledge in the cycle the access takes effect. That acknowledge is
        reset only by the register port's reset.
-     - ``resets``
+     - ``rst_core``, ``rst_seq``, ``rst_cfg``
    * - S2
      - A stream reset clears the write pointer and raises the clear request on
        separate synchronizers; if the pointer arrives first the core reads a
@@ -139,11 +139,13 @@ Second review
        stopped, and resumes only after seeing the other pointer at zero. The
        commands discarded by a flush are exactly those accepted before
        ``seq_ready`` fell.
-     - ``resets``
+     - ``rst_core``, ``rst_seq``; the bench cannot skew one synchronizer
+       against the other, so the case of a pointer arriving a cycle before
+       the stop level is not covered by it (listed as a weakness)
    * - S3
      - Drift accumulated over 2^19 chips halves the period, so the next chip's
        first tap falls before this chip's last and is dropped at every chip.
      - medium
      - PERIOD is clamped at MINPER, with ERROR.DRIFT_LIMIT, and OFFSET + SPAN
        is checked against MINPER whenever any of them is written.
-     - ``offset_bound``
+     - ``drift``, ``offset``
