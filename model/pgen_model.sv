@@ -202,7 +202,7 @@ package pgen_model;
     endfunction
   endclass
 
-  // one source as a scenario describes it; delay[k] is the delay of tap k
+  // one source as a scenario describes it, with delay[k] the delay of tap k
   class source_plan;
     logic [47:0] period;
     logic [23:0] drift;
@@ -448,7 +448,6 @@ package pgen_model;
     bit ambiguous [longint];
     longint ties;
     longint now;
-    longint issued;
     longint dropped;
     longint generated;
     longint issued_total;
@@ -482,7 +481,6 @@ package pgen_model;
       ambiguous.delete();
       ties = 0;
       now = 0;
-      issued = 0;
       dropped = 0;
       generated = 0;
       raised = '0;
@@ -609,8 +607,8 @@ package pgen_model;
       end
     endfunction
 
-    // a voice takes an event when its last pulse ends before the new issue cycle;
-    // the pending register is then empty as well, because W is below 16
+    // a voice takes an event when its last pulse ends before the new issue cycle, and
+    // its pending register is then empty as well because W is below 16
     function bit release_head();
       pulse_t head;
       head = queue[0];
@@ -643,7 +641,6 @@ package pgen_model;
       generate_events(n + LOOKAHEAD);
       while (waiting.size() > 0 && waiting[0].t - LATENCY <= n) begin
         void'(waiting.pop_front());
-        issued++;
         issued_total++;
       end
       if (queue.size() > 0) begin
@@ -692,15 +689,6 @@ package pgen_model;
         marker.delete(key);
       while (ambiguous.first(key) && key < n)
         ambiguous.delete(key);
-    endfunction
-
-    function int played_between(longint first, longint last);
-      int count;
-      count = 0;
-      foreach (recent[i])
-        if (recent[i].voice >= 0 && recent[i].t >= first && recent[i].t <= last)
-          count++;
-      return count;
     endfunction
 
     function string describe(longint n);

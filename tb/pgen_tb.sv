@@ -108,8 +108,6 @@ module pgen_tb;
   bit model_cleared = 1'b0;
   int reset_grace = 0;
   int fwd_grace = 0;
-  longint core_resets = 0;
-  longint start_cycle = 0;
   longint hist_issued [HISTORY];
   longint hist_dropped [HISTORY];
   longint issue_base_low = 0;
@@ -173,7 +171,6 @@ module pgen_tb;
     if (!rst_core_n && !in_core_reset) begin
       in_core_reset = 1'b1;
       reset_grace = 5;
-      core_resets++;
     end
     if (in_core_reset && reset_grace == 0) begin
       running = 1'b0;
@@ -207,10 +204,8 @@ module pgen_tb;
       if (fwd_grace > 0)
         fwd_grace--;
     end
-    if (model != null) begin
-      hist_issued[core_cycles % HISTORY] = model.issued_total;
-      hist_dropped[core_cycles % HISTORY] = model.dropped_total;
-    end
+    hist_issued[core_cycles % HISTORY] = (model != null) ? model.issued_total : 0;
+    hist_dropped[core_cycles % HISTORY] = (model != null) ? model.dropped_total : 0;
   end
 
   // lanes and marker against the model
@@ -573,7 +568,7 @@ module pgen_tb;
     end
   endtask
 
-  // one template phase for every voice; shared banks hold the same word in every voice
+  // one template phase for every voice, with the same words in every bank when shared
   task automatic load_phase(input int phase, input bit shared);
     logic [31:0] upper;
     logic [31:0] lower;
@@ -682,7 +677,6 @@ module pgen_tb;
     start = 1'b0;
     while (!running)
       @(negedge clk_core);
-    start_cycle = core_cycles;
     poll_status(STATUS_RUNNING, STATUS_RUNNING, "start");
   endtask
 
@@ -761,6 +755,8 @@ module pgen_tb;
         plans[s].delay[k] = time_10(64 * k, random.range(0, 1) * 512 + random.range(0, 25));
       random_gains(plans[s]);
       random_codes(plans[s]);
+      plans[s].position[0][1:0] = 2'b11;
+      plans[s].polarity[0][1:0] = 2'b11;
       send_parameters(s, plans[s]);
     end
     load_phase(3, 1'b0);
@@ -824,6 +820,23 @@ module pgen_tb;
 
     run_to(12000);
     reg_write(REG_HORIZON, 32'd48);
+
+    // new code bits for every source; source s reads the bits of chip c + 2 when it moves
+    // to chip c + 1, about 50 cycles before the last tap of chip c at 512 + 4 s + 512 c,
+    // so a write from 450 to 700 cycles after the start of chip c shows from chip c + 3
+    for (int s = 0; s < 16; s++) begin
+      t_next = 64 + 4 * s + 450;
+      while (t_next < now_abs + 4)
+        t_next += 512;
+      run_to(t_next);
+      if (s % 2 == 0)
+        load_code(1'b1, s * 16, random.word());
+      else
+        load_code(1'b0, s * 16, random.word());
+      check_table_bound(table_latency_idle + 2, "code load during the workload");
+      if (now_abs > t_next + 250)
+        fail("scenario: code load ended after the next read of chip bits");
+    end
     reg_read(REG_STATUS, data);
     if (data[0] !== 1'b1 || data[31:16] !== 16'hffff || data[7:3] > 16)
       fail($sformatf("workload: STATUS reads 0x%08h", data));
@@ -865,6 +878,7 @@ module pgen_tb;
         plans[s].delay[k] = time_10(64 * k, 16 * random.range(0, 1));
       random_gains(plans[s]);
       random_codes(plans[s]);
+      plans[s].polarity[0][1:0] = 2'b11;
     end
     plans[1].period = plans[1].period + ppm;
     plans[5].period = plans[5].period - ppm;
@@ -918,7 +932,7 @@ module pgen_tb;
   endtask
 
   // events at chosen times inside a 1000-cycle chip: same-cycle groups, late heads,
-  // a burst of 24 events and full-scale sums
+  // a burst of 32 events and saturated sums
   int target_source [$];
   int target_time [$];
   int target_frac [$];
@@ -957,9 +971,11 @@ module pgen_tb;
     add_target(11, 352, 6 * 64 + random.range(0, 40));
     add_target(12, 360, 6 * 64 + random.range(0, 40));
     add_target(13, 366, 6 * 64 + random.range(0, 40));
-    for (int s = 0; s < 12; s++) begin
-      add_target(s, 500, 6 * 64 + 2 * s);
-      add_target(s, 500, 6 * 64 + 32 + 2 * s);
+    // 32 events in one cycle: the earliest tap of each group of four sources belongs to
+    // its highest source, so only an earliest-first selector gets them into the full queue
+    for (int s = 0; s < 16; s++) begin
+      add_target(s, 500, 6 * 64 + 2 * ((3 - s % 4) * 4 + s / 4));
+      add_target(s, 500, 6 * 64 + 32 + 2 * ((3 - s % 4) * 4 + s / 4));
     end
     for (int s = 12; s < 16; s++) begin
       add_target(s, 700, 6 * 64 + 3 * (s - 12));
@@ -1005,7 +1021,7 @@ module pgen_tb;
         delay = (target_time[i] - target_time[first]) * 1024 + target_frac[i] - target_frac[first];
         plans[s].delay[count] = 20'(delay);
         plans[s].span = 20'(delay);
-        // full-scale sums: every pulse of a group adds +4095 (first group) or -4095 (second group)
+        // every pulse of the two groups is at full scale, positive in the first and negative in the second
         if (target_time[i] == 700 || target_time[i] == 800) begin
           if ((target_time[i] == 700) == (plans[s].polarity[0][0] == 1'b0)) begin
             plans[s].gain_i[count] = -2048;
@@ -1116,12 +1132,33 @@ module pgen_tb;
     plans[5].minper = 24'd64;
     plans[5].span = time_10(40, 0);
     plans[5].lastchip = 0;
-    plans[5].start = cycles_24(2000, 0);
+    plans[5].start = cycles_24(2000, 10);
+    plans[5].polarity[0][0] = 1'b1;
+
+    // every engine checks its own rules: from reset, OFFSET 1.0 and MINPER 2 are refused
+    for (int i = 0; i < 32; i++) begin
+      send_setp(i / 2, i % 2 == 0 ? PAR_OFFSET : PAR_MINPER, i % 2 == 0 ? {28'd0, time_10(1, 0)} : 48'd2, 1'b0);
+      while (stream_words.size() > 0 || seq_valid)
+        @(negedge clk_seq);
+      idle_cycles(40);
+      check_error(6'h01, 6'h3e, $sformatf("refused write to source %0d", i / 2));
+      clear_error(6'h01);
+    end
 
     send_parameters(0, plans[0]);
     send_parameters(1, plans[1]);
     send_parameters(3, plans[3]);
     send_parameters(4, plans[4]);
+
+    // parameter ids 8 to 15 write nothing, whatever their value
+    send_setp(4, 8 + PAR_PERIOD, cycles_24(50, 0), 1'b1);
+    send_setp(4, 8 + PAR_DRIFT, 48'h10_0000, 1'b1);
+    send_setp(4, 8 + PAR_MINPER, 48'd30, 1'b1);
+    send_setp(4, 8 + PAR_OFFSET, {28'd0, time_10(5, 0)}, 1'b1);
+    send_setp(4, 8 + PAR_SPAN, {28'd0, time_10(3, 0)}, 1'b1);
+    send_setp(4, 8 + PAR_NTAPS, 48'd0, 1'b1);
+    send_setp(4, 8 + PAR_LASTCHIP, 48'd3, 1'b1);
+    send_setp(4, 8 + PAR_START, cycles_24(500, 0), 1'b1);
 
     // source 2: every rule broken once on the way, with the offset exactly at MINPER first
     send_setp(2, PAR_PERIOD, plans[2].period, 1'b1);
@@ -1157,12 +1194,8 @@ module pgen_tb;
       load_tables(s, plans[s]);
     flush_taps();
     stream_drain("offset set-up");
-    check_error(6'h01, 6'h3e, "refused parameter writes");
-    clear_error(6'h01);
-    send_setp(6, 9, 48'd1, 1'b1);
-    stream_drain("parameter id 9");
-    check_error(6'h08, 6'h37, "parameter id 9");
-    clear_error(6'h08);
+    check_error(6'h09, 6'h36, "refused parameter writes and parameter ids 8 to 15");
+    clear_error(6'h09);
     check_error(6'h00, 6'h3f, "ERROR after its clear");
 
     // enable, then name source 5 in both masks and a never-enabled source 6 in the off mask
@@ -1170,6 +1203,12 @@ module pgen_tb;
     send_enable(16'h0020, 16'h0060);
     stream_drain("offset enable");
     poll_status(STATUS_SOURCES, 32'h001f_0000, "offset enable");
+    // enabled again at once, so its chip time and chip bits are taken anew
+    send_enable(16'h0020, 16'h0000);
+    send_enable(16'h0020, 16'h0020);
+    send_enable(16'h0020, 16'h0000);
+    stream_drain("offset enable again");
+    poll_status(STATUS_SOURCES, 32'h003f_0000, "offset enable again");
     start_timebase();
 
     run_to(1500);
@@ -1325,8 +1364,11 @@ module pgen_tb;
     run_to(8000);
   endtask
 
-  // four sources at one event every 16 cycles, used by the reset runs
+  // one event every 16 cycles for the reset runs, from sources 1, 6, 11 and 12 so that
+  // none has its neighbour in the selector tree
   source_plan light_plans [4];
+  int light_source [4] = '{1, 6, 11, 12};
+  localparam logic [15:0] LIGHT_MASK = 16'b0001_1000_0100_0010;
 
   task automatic setup_light_traffic(input int phase);
     load_phase(phase, 1'b0);
@@ -1341,15 +1383,15 @@ module pgen_tb;
       light_plans[s].lastchip = 15;
       random_gains(light_plans[s]);
       random_codes(light_plans[s]);
-      configure_source(s, light_plans[s]);
+      configure_source(light_source[s], light_plans[s]);
     end
     flush_taps();
   endtask
 
   task automatic start_light_traffic();
-    send_enable(16'h000f, 16'h0000);
+    send_enable(LIGHT_MASK, 16'h0000);
     stream_drain("enable");
-    poll_status(STATUS_SOURCES, 32'h000f_0000, "enable");
+    poll_status(STATUS_SOURCES, {LIGHT_MASK, 16'h0000}, "enable");
     start_timebase();
   endtask
 
@@ -1372,7 +1414,7 @@ module pgen_tb;
       while (!model_cleared && in_core_reset)
         @(negedge clk_core);
       for (int s = 0; s < 4; s++)
-        send_parameters(s, light_plans[s]);
+        send_parameters(light_source[s], light_plans[s]);
     end else begin
       send_mark(mark_time);
     end
@@ -1607,7 +1649,18 @@ module pgen_tb;
     real rate;
     longint issued;
     longint late;
+    int order [16];
+    logic [15:0] mask;
     count = random.range(6, 10);
+    for (int s = 0; s < 16; s++)
+      order[s] = s;
+    for (int s = 15; s > 0; s--) begin
+      kind = random.range(0, s);
+      whole = order[s];
+      order[s] = order[kind];
+      order[kind] = whole;
+    end
+    mask = '0;
     phase = random.range(0, 7);
     horizon = random.range(56, 72);
     load = 0.0;
@@ -1647,15 +1700,16 @@ module pgen_tb;
       plans[s].lastchip = random.range(0, 70);
       random_gains(plans[s]);
       random_codes(plans[s]);
-      send_parameters(s, plans[s]);
+      send_parameters(order[s], plans[s]);
+      mask[order[s]] = 1'b1;
     end
-    $display("random: %0d sources, horizon %0d, up to %0.3f events per cycle", count, horizon, load);
+    $display("random: sources 0x%04h, horizon %0d, up to %0.3f events per cycle", mask, horizon, load);
     load_phase(phase, 1'b0);
     load_phase(phase + 8, 1'b0);
     for (int s = 0; s < count; s++)
-      load_tables(s, plans[s]);
+      load_tables(order[s], plans[s]);
     flush_taps();
-    send_enable(16'((1 << count) - 1), 16'h0000);
+    send_enable(mask, 16'h0000);
     stream_gap = random.range(0, 60);
     stream_drain("random set-up");
     start_timebase();
