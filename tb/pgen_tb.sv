@@ -92,6 +92,9 @@ module pgen_tb;
   longint markers_seen = 0;
   longint samples_active = 0;
   longint samples_skipped = 0;
+  // samples where equal-time events of different sources are held to source order
+  longint strict_from = -1;
+  longint strict_to = -1;
   int peak_output = 0;
   bit check_lanes = 1'b0;
   bit check_ports = 1'b0;
@@ -222,7 +225,7 @@ module pgen_tb;
         model.expected(now_abs, expect_i, expect_q, expect_marker);
       good = (dac_i === expect_i) && (dac_q === expect_q) && (dac_marker === expect_marker);
       if (!good && running && model_live && model.unchecked(now_abs) && dac_marker === expect_marker
-          && !$isunknown({dac_i, dac_q})) begin
+          && !$isunknown({dac_i, dac_q}) && !(now_abs >= strict_from && now_abs <= strict_to)) begin
         good = 1'b1;
         samples_skipped++;
       end
@@ -955,8 +958,12 @@ module pgen_tb;
     logic [63:0] extreme;
     base = 300;
 
+    // sources 2 and 3 share one time; the four events of this cycle enter the horizon
+    // in one cycle, so the selector takes source 2 first and the tie is checked
     for (int s = 0; s < 4; s++)
       add_target(s, 0, 6 * 64 + (s == 3 ? 20 : 10 * s));
+    strict_from = base;
+    strict_to = base + SAMPLES - 1;
     for (int k = 0; k < 4; k++)
       add_target(4, 100, 6 * 64 + 5 * k);
     for (int s = 5; s < 9; s++)
