@@ -384,6 +384,12 @@ clk_fwd at SS, inside the 35 ps window. At FF the cell delays and so the
 spread are about half as large. The measured offsets are in the lane table;
 run r04 records how the chain behind the gate was chosen.
 
+The PHY captures each lane on the clk_fwd edge that the same clk_core edge
+launched, so the output constraints move setup onto that edge and hold back
+onto it (a multicycle of 0 and -1). The testbench asserts the relation: in
+every run, lanes change only within a quarter period after a rising edge of
+clk_fwd while it runs.
+
 Scan
 ----
 

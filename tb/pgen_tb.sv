@@ -268,6 +268,18 @@ module pgen_tb;
       fail($sformatf("clk_fwd is %b in the low phase of clk_core", clk_fwd));
   end
 
+  // lanes change only in the quarter period after a rising edge of clk_fwd, so both come
+  // from one clk_core edge; the output constraints compare the lanes with that same edge
+  realtime fwd_rise = -1.0;
+  always @(posedge clk_fwd)
+    fwd_rise = $realtime;
+
+  always @(dac_i or dac_q or dac_marker) begin
+    if (check_fwd && fwd_enabled && !in_core_reset && fwd_grace == 0 && running
+        && ($realtime - fwd_rise < 0.0 || $realtime - fwd_rise >= core_period / 4.0))
+      fail($sformatf("lanes changed %0.3f ns after the last rising edge of clk_fwd", $realtime - fwd_rise));
+  end
+
   // stream master: a word moves at a rising edge with valid and ready both high
   always @(negedge clk_seq) begin
     if (stream_taken) begin
