@@ -149,3 +149,43 @@ Second review
      - PERIOD is clamped at MINPER, with ERROR.DRIFT_LIMIT, and OFFSET + SPAN
        is checked against MINPER whenever any of them is written.
      - ``drift``, ``offset``
+
+Weaknesses of the testbench
+---------------------------
+
+These are known gaps in what the testbench shows. Each was found by reading the
+RTL, by the mutant check of sign-off or by a probe of a simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gap
+     - reason
+   * - A stream reset whose write pointer reaches the core a cycle before the
+       stop level (S2).
+     - The bench drives the block's ports only and cannot skew one
+       synchronizer against the other. The ordering is shown by the flush
+       handshake's design, not by a test.
+   * - Samples where two events of different sources share a time are not
+       compared, except in cycle 0 of the ``sametime`` run.
+     - The model does not know in which cycle each event reaches the queue,
+       and equal times keep arrival order. A selector fault that swaps such a
+       pair elsewhere goes unseen.
+   * - Mutant: engine 11's code fetch request dropped by any other step of
+       its walk while the request waits.
+     - A probe of the ten runs found no step of engine 11's walk while its
+       fetch waited (and none of any engine in ``workload``, ``drift``,
+       ``sametime`` and ``random``). Fetches wait long only after an enable,
+       while the engine has nothing else to do. A run that shows it needs an
+       engine with several chips inside the horizon and lower sources that
+       fetch in every cycle, and none was written.
+   * - Mutants: the queue's release flags at reset, the lane mask while the
+       time base is stopped, the FIFO register file's read enable and the
+       late counter's clock gate enable held high.
+     - Read as changing nothing at the ports, not proved. A release flag
+       reset high lasts one cycle, while the queue is still empty. A voice
+       issues an event only when ``now`` reaches its issue cycle, so nothing
+       plays while the time base is stopped. An extra read of the register
+       file is never used, and a counter clocked with no increment keeps its
+       value.
