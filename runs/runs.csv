@@ -7,3 +7,6 @@ r05,2026-12-22,5696599,detailed route,,,,0,0,9417,63954,319 router markers at th
 r06,2026-12-22,5696599,sign-off,+0.0415,0,+0.0001,0,0,9417,63954,first GDS; fails mutants and record; lanes +14.6/+3.4 ps at SS
 r07,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,fails mutants only; lanes +9.7/+11.0 ps at SS; figures recorded
 r08,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,make signoff from a clean copy; same DEF as r07; record passes; four-state own check fails
+r09,2026-12-22,c5fc3dc,sign-off,,,,0,0,9582,66301,make signoff from a clean clone; chains end on reset registers; own checks all pass; fails mutants (80%) and record
+r10,2026-12-22,ba7777e,bench,,,,,,,,mutant tests: 26 of 30 caught (86.7%); control 95%
+r11,2026-12-22,ba7777e,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,SIGNOFF PASS; lanes +9.6/+11.1 ps at SS; figures recorded; own checks pass

@@ -1,20 +1,22 @@
 name,figure,value
 pgen,bench_cycles,38529
+pgen,bench_drift_issued_events,2905
+pgen,bench_drift_late_events,586
 pgen,bench_events_per_kcycle,250
 pgen,bench_late_events,0
 pgen,bench_traffic_from_ns,12917
 pgen,bench_traffic_to_ns,34196
-pgen,cell_area_um2,9620.88
+pgen,cell_area_um2,9581.86
 pgen,core_area_um2,22993.4
 pgen,die_area_um2,24328
 pgen,excepted_endpoints,474
 pgen,exceptions,14
-pgen,hold_slack_ns,0.011019
+pgen,hold_slack_ns,0.011135
 pgen,max_delays_ns,0.8888
 pgen,multicycles,-1
 pgen,period_ns,0.8888
-pgen,power_mw,49.8044
-pgen,setup_slack_ns,0.009675
+pgen,power_mw,49.8778
+pgen,setup_slack_ns,0.009624
 pgen,synth_cells,56960
 pgen,timed_endpoints,40848
-pgen,wire_length_um,431105
+pgen,wire_length_um,429804
