@@ -159,8 +159,8 @@ clean-flow:
 
 FORCE:
 
-# continuous integration: sign-off of the sources and bench, the flow to placement, equivalence and the early check
-CI_CHECKS ?= lock,design,bench
+# continuous integration: sign-off of the sources, bench, coverage and mutants, the flow to placement, equivalence and the early check
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	CI_CHECKS=$(CI_CHECKS) scripts/ci.sh

@@ -28,7 +28,7 @@ verdict() {
     python3 -c "import json,sys; v=json.load(open(sys.argv[1]))['verdict']; print('verdict', v); sys.exit(0 if v in sys.argv[2].split(',') else 1)" "$report" "$wanted"
 }
 
-step "sign-off lock, design and bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
+step "sign-off of the sources and the bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
