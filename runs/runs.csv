@@ -10,3 +10,4 @@ r08,2026-12-22,5696599,sign-off,+0.0468,0,+0.0110,0,0,9621,66750,make signoff fr
 r09,2026-12-22,c5fc3dc,sign-off,,,,0,0,9582,66301,make signoff from a clean clone; chains end on reset registers; own checks all pass; fails mutants (80%) and record
 r10,2026-12-22,ba7777e,bench,,,,,,,,mutant tests: 26 of 30 caught (86.7%); control 95%
 r11,2026-12-22,ba7777e,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,SIGNOFF PASS; lanes +9.6/+11.1 ps at SS; figures recorded; own checks pass
+r12,2026-12-22,1a0baf2,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff from a clean clone; SIGNOFF PASS; own checks pass; same DEF as r11
