@@ -116,3 +116,8 @@ min = 250
 [[goal]]
 figure = "bench_late_events"
 max = 0
+
+# outline fixed at RTL freeze: die 142.344 x 170.910 um from 56% utilization of the scan-inserted netlist
+[[goal]]
+figure = "die_area_um2"
+max = 24329
