@@ -7,7 +7,7 @@ set setup_margin 0
 set input_buffer BUFx2_ASAP7_75t_L
 set output_buffer BUFx4f_ASAP7_75t_L
 
-# clk_fwd before the tree: ICGx1 clock to output at SS (66.4 ps) and one port buffer, in ps
+# clk_fwd before the tree: ICGx1 (about 20 ps at SS, run r04), three BUFx2 and one port buffer, in ps
 set forward_clock_latency 105
 
 # reports
