@@ -86,8 +86,9 @@ First review
    * - R9
      - The cell limit of 100,000 is twice the estimate.
      - medium
-     - None: the limit is a ceiling. The size is held to about 50,000 placed
-       instances by the recorded counts and the outline fixed at RTL freeze.
+     - None: the limit is a ceiling. The planned size is that of the first
+       synthesis at 4 voices, about 57,000 synthesized cells and 66,000 placed
+       instances (r01, r11), and the outline fixed at RTL freeze holds it.
      - cell counts in runs/
    * - R10
      - Shift-mode uncertainty, shift port budgets, the crossing bound and the

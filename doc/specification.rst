@@ -321,7 +321,11 @@ Floorplan and clocking
 The block is a rectangle with height 1.2 times its width, the long sides on
 the east and west. The core is sized for 56% utilization (standard cells of
 the scan-inserted netlist plus macros, over the core area) at the first
-synthesis and fixed at RTL freeze. Data flows west to east:
+synthesis and fixed at RTL freeze. The planned size is that of the first
+synthesis at the lowest voice count of 4: about 57,000 synthesized cells
+(56,960 in run r11) and about 66,000 placed instances after the clock tree,
+repair and taps (66,301 in run r11). The 16 source engines make up most of it
+(run r01). Data flows west to east:
 
 * the FIFO sits at the middle of the west edge, its pins toward the stream
   registers;
