@@ -169,6 +169,11 @@ ci:
 doc/pgen_%.png: $(BUILD)/pgen_%.png
 	convert $< -resize 480x -colors 16 $@
 
+# pin table of the routed layout for the integration notes
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
+
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
 OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table
 OWN_DIR := $(BUILD)/own_checks
