@@ -11,4 +11,4 @@ r09,2026-12-22,c5fc3dc,sign-off,,,,0,0,9582,66301,make signoff from a clean clon
 r10,2026-12-22,ba7777e,bench,,,,,,,,mutant tests: 26 of 30 caught (86.7%); control 95%
 r11,2026-12-22,ba7777e,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,SIGNOFF PASS; lanes +9.6/+11.1 ps at SS; figures recorded; own checks pass
 r12,2026-12-22,1a0baf2,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff from a clean clone; SIGNOFF PASS; own checks pass; same DEF as r11
-r13,2026-12-22,914c87b,sign-off --release,+0.0096,0,+0.0111,0,0,9582,66301,release bars with the outline goal: SIGNOFF PASS; same DEF as r11; margins classed (lanes only under 10 ps)
+r13,2026-12-22,914c87b,sign-off --release,+0.0277,0,+0.0111,0,0,9582,66301,release bars with the outline goal: SIGNOFF PASS; same DEF as r11; margins classed (lanes +9.6 ps the only class under 10 ps)
