@@ -67,9 +67,23 @@ equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
 # four-state simulation of a netlist from unknown state: file list $(1), top $(2), log $(3)
 FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ps/1ps --threads 4 --build-threads 4 > $(3) 2>&1
 
-# views, one session a corner
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/$(LAYOUT).odb scripts/views.tcl $$(VIEW_SDC)
-	@mkdir -p $(@D) $(FLOW_DIR)/logs
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_DB=$(FLOW_DIR)/$(LAYOUT).odb VIEW_SDC="$(VIEW_SDC)" \
-	    $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/views_$*.log scripts/views.tcl > /dev/null \
-	    || { tail -25 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+# views: the constraints of each mode resolved at the slow corner, then the timing model, SPEF and reference arrivals
+# one session a corner, and the LEF with the slow corner
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/$(LAYOUT).odb scripts/views_sdc.tcl $$(VIEW_SDC.$$*)
+	@mkdir -p $(@D)/logs
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* VIEW_DB=$(FLOW_DIR)/$(LAYOUT).odb VIEW_SDC="$(VIEW_SDC.$*)" \
+	    $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(@D)/logs/sdc_$*.log scripts/views_sdc.tcl > /dev/null \
+	    || { tail -25 $(@D)/logs/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_%_reference.txt: $(FLOW_DIR)/$(LAYOUT).odb \
+        scripts/views.tcl $$(VIEW_MODEL_SDC)
+	@mkdir -p $(@D)/logs
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_DB=$(FLOW_DIR)/$(LAYOUT).odb VIEW_MODEL_SDC=$(VIEW_MODEL_SDC) \
+	    $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(@D)/logs/views_$*.log scripts/views.tcl > /dev/null \
+	    || { tail -25 $(@D)/logs/views_$*.log; exit 1; }
+
+# a timing session of the read-back: script $(1), log $(2), environment $(3); it ends on the clocked check alone,
+# because its lanes are timed against a zero window on purpose and its slacks are compared, not judged
+PNR_SESSION = printf 'check_run {clocked}\nsource %s\n' $(1) > $(basename $(2)).run.tcl && \
+    env $(3) $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(2) $(basename $(2)).run.tcl > /dev/null \
+    || { tail -25 $(2); exit 1; }
