@@ -120,21 +120,27 @@ $(FINAL_GDS): $(FLOW_DIR)/$(LAYOUT).odb scripts/merge_gds.py
 
 routed-picture: $(BUILD)/$(TOP)_routed.png
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlist and SDC; the Liberty views are written
-# from constraints without set_driving_cell, which would add the port driver to every arc
+# hand-off views: GDS, LEF abstract, netlist, the constraints of both modes written resolved, and Liberty and SPEF
+# per corner; the Liberty views are written from the func constraints without set_driving_cell, which would add the
+# port driver to every arc
 VIEW_CORNERS := SS TT FF
-VIEW_SDC := $(SDC_FUNC:constraints/%=$(VIEWS_DIR)/sdc/%)
-views: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v \
-       $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+VIEW_MODES := func shift
+VIEW_SDC.func := $(SDC_FUNC)
+VIEW_SDC.shift := $(SDC_SHIFT)
+VIEW_MODEL_SDC := $(VIEWS_DIR)/model/$(TOP)_func.sdc
+VIEW_CHECK := $(VIEWS_DIR)/check/summary.txt
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) \
+              $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+views: $(VIEW_CHECK)
+	@cat $<
 	@ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+$(VIEW_MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_SS.lib
+	@test -s $@ || { echo "the SS session wrote no $@"; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -143,6 +149,59 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/$(LAYOUT).odb
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/$(LAYOUT).v $@
+
+# every port has its arcs in each Liberty view, the LEF has pins, supply straps and obstructions, and the written
+# constraints source no file and call none of the sign-off helper's procedures
+$(VIEW_CHECK): $(VIEW_FILES) scripts/check_views.py
+	@mkdir -p $(@D)
+	python3 scripts/check_views.py --netlist $(VIEWS_DIR)/$(TOP).v --sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
+	    --lef $(VIEWS_DIR)/$(TOP).lef --supply-layers M8,M9 --table $(@D)/arcs.txt \
+	    $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) > $@ || { cat $@; exit 1; }
+	@if grep -n -E '(^|[[;{])[[:space:]]*source[[:space:]]|\b(at_mean_arrival|mean_clock_arrival|clock_arrival::)' \
+	    $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc); \
+	    then echo "FAIL views: the written constraints source a file or call a sign-off helper"; exit 1; fi
+	@{ echo "PASS sdc: no source and no sign-off helper in $(VIEW_MODES:%=$(TOP)_%.sdc); commands:"; \
+	    awk '/^[a-z_]/ { print $$1 }' $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) | sort | uniq -c; } >> $@
+
+# read-back: the views under a top with two copies of the block, one timing session a corner, against flat timing of
+# the routed block with that corner's SPEF and against the lane table
+READBACK_DIR := $(BUILD)/readback
+READBACK_TOP := pgen_pair
+READBACK_COPIES := rf0 rf1
+.PHONY: readback
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(foreach file,top_$(corner).sdc flat_$(corner).sdc top_$(corner).txt \
+            flat_$(corner).txt,$(READBACK_DIR)/$(file)))
+readback: $(VIEW_CORNERS:%=$(READBACK_DIR)/summary_%.txt)
+	@cat $^
+	@for summary in $^; do tail -1 $$summary | grep -q '^PASS ' || exit 1; done
+
+$(READBACK_DIR)/pgen_pair.v: $(VIEW_CHECK) scripts/readback_top.py
+	@mkdir -p $(@D)
+	python3 scripts/readback_top.py --lef $(VIEWS_DIR)/$(TOP).lef --sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
+	    --top $(READBACK_TOP) --copies $(READBACK_COPIES) --netlist-out $@
+
+$(READBACK_DIR)/top_%.sdc $(READBACK_DIR)/flat_%.sdc: $(VIEW_CHECK) scripts/readback_top.py
+	@mkdir -p $(@D)
+	python3 scripts/readback_top.py --lef $(VIEWS_DIR)/$(TOP).lef --sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
+	    --top $(READBACK_TOP) --copies $(READBACK_COPIES) --reference $(VIEWS_DIR)/$(TOP)_$*_reference.txt \
+	    --top-sdc-out $(READBACK_DIR)/top_$*.sdc --flat-sdc-out $(READBACK_DIR)/flat_$*.sdc
+
+$(READBACK_DIR)/top_%.txt: $(READBACK_DIR)/pgen_pair.v $(READBACK_DIR)/top_%.sdc scripts/readback.tcl
+	@mkdir -p $(@D)/logs
+	$(call PNR_SESSION,scripts/readback.tcl,$(@D)/logs/top_$*.log,READBACK_DESIGN=top READBACK_CORNER=$* \
+	    READBACK_TOP=$(READBACK_TOP) READBACK_COPIES="$(READBACK_COPIES)" READBACK_NETLIST=$< \
+	    READBACK_SDC=$(READBACK_DIR)/top_$*.sdc READBACK_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	    READBACK_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib READBACK_REPORT=$@)
+
+$(READBACK_DIR)/flat_%.txt: $(FLOW_DIR)/$(LAYOUT).odb $(VIEWS_DIR)/$(TOP)_%.spef $(READBACK_DIR)/flat_%.sdc scripts/readback.tcl
+	@mkdir -p $(@D)/logs
+	$(call PNR_SESSION,scripts/readback.tcl,$(@D)/logs/flat_$*.log,READBACK_DESIGN=flat READBACK_CORNER=$* \
+	    READBACK_DB=$< READBACK_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef READBACK_SDC=$(READBACK_DIR)/flat_$*.sdc \
+	    READBACK_REPORT=$@)
+
+$(READBACK_DIR)/summary_%.txt: $(READBACK_DIR)/top_%.txt $(READBACK_DIR)/flat_%.txt scripts/readback_compare.py doc/lane_table.rst
+	python3 scripts/readback_compare.py --corner $* --top $(READBACK_DIR)/top_$*.txt --flat $(READBACK_DIR)/flat_$*.txt \
+	    --reference $(VIEWS_DIR)/$(TOP)_$*_reference.txt --lane-table doc/lane_table.rst --output $@
 
 $(BUILD)/$(TOP)_routed.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ openroad -no_init -exit scripts/layout_picture.tcl \
