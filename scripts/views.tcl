@@ -42,6 +42,33 @@ dict for {clock pin} $references {
 }
 close $file
 
+# M1 to M7 blocked over the whole outline; on M8 and M9 only the supply straps are blocked, so that the chip can
+# route over the block between them
 if {$corner eq "SS"} {
-    write_abstract_lef $views/pgen.lef
+    write_abstract_lef $views/pgen_straps.lef
+    write_abstract_lef -bloat_occupied_layers $views/pgen.lef
+    set obstructions {}
+    foreach name {pgen_straps pgen} {
+        set file [open $views/$name.lef]
+        set text [read $file]
+        close $file
+        if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> section]} { error "no obstructions in $name.lef" }
+        dict set obstructions $name $section
+    }
+    set kept {}
+    foreach layer {M8 M9} {
+        if {![regexp "    LAYER $layer ;\n(?:     RECT \[^\n\]*\n?)+" [dict get $obstructions pgen_straps] shapes]} {
+            error "no $layer obstructions in pgen_straps.lef"
+        }
+        append kept [string trimright $shapes \n] \n
+    }
+    set bloated [dict get $obstructions pgen]
+    if {![regsub "    LAYER M8 ;\n     RECT \[^\n\]*\n    LAYER M9 ;\n     RECT \[^\n\]*" $bloated [string trimright $kept \n] merged]} {
+        error "the bloated abstract has no M8 and M9 cover to replace"
+    }
+    set text [string map [list $bloated $merged] $text]
+    set file [open $views/pgen.lef w]
+    puts -nonewline $file $text
+    close $file
+    file delete $views/pgen_straps.lef
 }
