@@ -52,8 +52,8 @@ Outline, orientation and pins
 The die is 142.344 x 170.910 um (24,328 um2), core 138.024 x 166.590 um, fixed
 at RTL freeze (runs r11, r13). Signal pins are on M4 on the east and west
 edges and on M5 on the north and south edges. The pin table, with the
-coordinates of every pin, is generated from the routed layout into the
-Ylivieska-PGEN pin table (``make pin-table``).
+coordinates of every pin and strap, is generated from the routed layout into
+the document Pin table (``make pin-table``).
 
 Both copies must keep the lanes on the east edge, facing the PHY. One copy
 is placed unrotated (N) and the other may be mirrored about the horizontal
@@ -83,8 +83,8 @@ Lanes and clk_fwd
 Every lane and the marker change within 35 ps of the rising edge of
 ``clk_fwd`` at the block's pins, at SS and FF. The lanes leave from launch
 registers on one clock leaf through one output buffer type, and ``clk_fwd``
-leaves through an ICG and three BUFx2 on the same leaf. The Ylivieska-PGEN
-lane table gives each lane's offset from ``clk_fwd`` at the pins: within
+leaves through an ICG and three BUFx2 on the same leaf. The lane table
+(document Lane timing at the pins) gives each lane's offset from ``clk_fwd`` at the pins: within
 17.4 ps at SS and FF (runs r11, r15).
 
 The window must be taken from the lane table, or from flat timing of
@@ -133,7 +133,7 @@ Supplies and IR drop
 
 ``VDD`` and ``VSS`` are block pins on M9 straps (1.6 um wide, 21.6 um between
 straps of one net) with M8 straps below at the same pitch. The pin table
-gives their positions. Signals use M1 to M7 only.
+(document Pin table) gives their positions. Signals use M1 to M7 only.
 
 The block's own static drop, fed over all its M9 straps at the ``workload``
 run's power of 49.9 mW at TT, is 1.70% of the supply (run r13). The limit is
