@@ -63,6 +63,7 @@ inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.
                  flow/settings/eco.tcl $(CORNER_COMMON) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 include tools/tools.mk
+include tools/unit.mk
 
 synth: $(SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
