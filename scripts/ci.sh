@@ -29,6 +29,8 @@ verdict() {
 }
 
 step "sign-off of the sources and the bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
+step "stream FIFO flush unit test" make unit-fifo-flush
+step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
