@@ -14,3 +14,4 @@ r12,2026-12-22,1a0baf2,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff fr
 r13,2026-12-22,914c87b,sign-off --release,+0.0277,0,+0.0111,0,0,9582,66301,release bars with the outline goal: SIGNOFF PASS; same DEF as r11; margins classed (lanes +9.6 ps the only class under 10 ps)
 r14,2026-12-22,3017968,drc draws,,,,,0,,,drc with seeds 2 to 5: 0 violations in each; 145 of 270 windows covered by five draws
 r15,2026-12-22,04c933f,views,,,,,,,,views of both modes and three corners checked; read-back of two copies within 0.5 ps of flat timing after reference arrival and common-path credit
+r16,2026-12-22,0e4b0c0,unit tests,,,,,,,,FIFO flush under synchronizer skew: 1500 flushes pass, bad copies fail; mutants 1 20 107 proved equivalent, 9 changes the lanes
