@@ -140,9 +140,10 @@ Second review
        stopped, and resumes only after seeing the other pointer at zero. The
        commands discarded by a flush are exactly those accepted before
        ``seq_ready`` fell.
-     - ``rst_core``, ``rst_seq``; the bench cannot skew one synchronizer
-       against the other, so the case of a pointer arriving a cycle before
-       the stop level is not covered by it (listed as a weakness)
+     - ``rst_core``, ``rst_seq``; the unit test of the stream FIFO
+       (``make unit-fifo-flush``, run r16) gives one synchronizer an extra
+       cycle in each order, the pointer before the stop level and the stop
+       level before the pointer, on both sides, over 1,500 flushes
    * - S3
      - Drift accumulated over 2^19 chips halves the period, so the next chip's
        first tap falls before this chip's last and is dropped at every chip.
@@ -163,11 +164,10 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
 
    * - gap
      - reason
-   * - A stream reset whose write pointer reaches the core a cycle before the
-       stop level (S2).
-     - The bench drives the block's ports only and cannot skew one
-       synchronizer against the other. The ordering is shown by the flush
-       handshake's design, not by a test.
+   * - A synchronizer whose bits of one Gray word settle in different
+       cycles, in the stream FIFO.
+     - The unit test of the flush delays a whole synchronizer by a cycle
+       (run r16); it does not skew bits of one word.
    * - Samples where two events of different sources share a time are not
        compared, except in cycle 0 of the ``sametime`` run.
      - The model does not know in which cycle each event reaches the queue,
@@ -181,12 +181,9 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        while the engine has nothing else to do. A run that shows it needs an
        engine with several chips inside the horizon and lower sources that
        fetch in every cycle, and none was written.
-   * - Mutants: the queue's release flags at reset, the lane mask while the
-       time base is stopped, the FIFO register file's read enable and the
-       late counter's clock gate enable held high.
-     - Read as changing nothing at the ports, not proved. A release flag
-       reset high lasts one cycle, while the queue is still empty. A voice
-       issues an event only when ``now`` reaches its issue cycle, so nothing
-       plays while the time base is stopped. An extra read of the register
-       file is never used, and a counter clocked with no increment keeps its
-       value.
+   * - Mutant 20 of the default draw: the FIFO register file's read enable
+       held high.
+     - Proved equal to the RTL only with an unknown of the original taken as
+       any value (run r16): the register file model reads x after a cycle
+       without a read, and the read side never uses that data. No test at the
+       ports can tell the two apart.
