@@ -80,7 +80,9 @@
       "+test=rst_seq",
       "+test=rst_cfg",
       "+test=fifo_wrap",
-      "+test=random"
+      "+test=random",
+      "+test=fetch",
+      "+test=stopped_preset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -191,7 +191,16 @@ one or two entries, shift away from the head, or the incoming event. The shift
 by two serves a dropped head with entry 1 released in the same cycle. An
 incoming event goes behind
 every entry with an equal time, so equal times keep arrival order. Insertion
-takes one cycle.
+takes one cycle. Events of different sources with equal times therefore play in
+the order of their grants. That is source order when their engines offer them
+from the same cycle, as they do when each key is valid before the time comes
+inside the horizon. A key is valid 4 cycles after its engine's previous grant
+within a chip, and 2 cycles after the grant that advances the chip if the new
+chip's code bits have arrived by then. Otherwise, and after an enable, it is
+valid 2 cycles after those bits arrive. When a key comes late, the engine that
+offers first is granted first, whatever its index. Voices take events in queue
+order, so the order decides which voice plays each event and, when voices run
+short, which event is dropped.
 
 In every cycle the head (entry 0) with ``d = t_int - now``:
 

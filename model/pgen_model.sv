@@ -1,10 +1,11 @@
 // The output is exact while every event reaches the queue before its release
 // window opens and the queue stays below 16 events, which the scenarios ensure by
-// the horizon rule of the specification. Two events of different sources with equal
-// 34-bit times keep their arrival order in the queue, which the specification leaves
-// open, so the samples they share are not checked. Counters, error bits and queue
-// occupancy are checked as bounds, because the cycle at which a register access
-// reaches the core is left to the implementation.
+// the horizon rule of the specification. Events of different sources with equal
+// 34-bit times are played in source order when every engine but the highest one
+// can be shown to have its key valid before the time enters the horizon. Otherwise
+// their samples are checked against every order they can take. Counters, error bits
+// and queue occupancy are checked as bounds, because the cycle at which a register
+// access reaches the core is left to the implementation.
 package pgen_model;
 
   localparam int LATENCY = 11;
@@ -33,6 +34,23 @@ package pgen_model;
 
   localparam longint NEVER = -64'sd1000000000;
 
+  // bounds for equal-time groups: cycles of now from an enable to the first key, and
+  // the longest wait of a code fetch behind the fetches of lower sources
+  localparam int ENABLE_MARGIN = 64;
+  localparam int FETCH_MARGIN = 32;
+  localparam int LARGEST_GROUP = 7;
+
+  localparam int TIE_WAITING = 0;
+  localparam int TIE_FREE = 1;
+  localparam int TIE_SOURCE_ORDER = 2;
+  localparam int TIE_OPEN = 3;
+  localparam int TIE_TOO_LARGE = 4;
+
+  localparam int JUDGE_MISMATCH = 0;
+  localparam int JUDGE_EXACT = 1;
+  localparam int JUDGE_ONE_OF = 2;
+  localparam int JUDGE_NOT_COMPARED = 3;
+
   typedef struct {
     longint t;
     int frac;
@@ -44,7 +62,33 @@ package pgen_model;
     int chip;
     longint serial;
     int voice;
+    bit first;
+    longint enabled_at;
+    longint previous_t;
+    bit crossed;
   } pulse_t;
+
+  // one order of an open group, as its change to the 16 samples against source order
+  class tie_outcome;
+    int delta_i [SAMPLES];
+    int delta_q [SAMPLES];
+    string order;
+    bit alive;
+    bit seen;
+  endclass
+
+  // events of different sources with one 34-bit time, in source order
+  class tie_group;
+    longint t;
+    int frac;
+    int kind;
+    pulse_t member [$];
+    bit settled [$];
+    bit ready [$];
+    string why [$];
+    string reason;
+    tie_outcome outcome [$];
+  endclass
 
   class prng;
     longint unsigned state;
@@ -272,6 +316,9 @@ package pgen_model;
     longint serial;
     bit tap_clamped;
     bit drift_clamped;
+    bit fresh;
+    longint enabled_at;
+    longint last_t;
 
     function new(int index, tables memory);
       this.index = index;
@@ -300,6 +347,9 @@ package pgen_model;
       serial = 0;
       tap_clamped = 0;
       drift_clamped = 0;
+      fresh = 0;
+      enabled_at = 0;
+      last_t = 0;
     endfunction
 
     // the two parameter rules, with every field in 24.10
@@ -369,6 +419,8 @@ package pgen_model;
       logic [63:0] now_bits;
       now_bits = now;
       enabled = 1;
+      fresh = 1;
+      enabled_at = now;
       acc = {now_bits, 24'b0} + {40'b0, start};
       chip = 0;
       tap = 0;
@@ -403,6 +455,12 @@ package pgen_model;
       event_out.chip = chip;
       event_out.serial = serial;
       event_out.voice = -1;
+      event_out.first = fresh;
+      event_out.enabled_at = enabled_at;
+      event_out.previous_t = last_t;
+      event_out.crossed = !fresh && tap == 0;
+      fresh = 0;
+      last_t = event_out.t;
       serial++;
       tap_clamped = 0;
       drift_clamped = 0;
@@ -445,8 +503,15 @@ package pgen_model;
     int sum_i [longint];
     int sum_q [longint];
     bit marker [longint];
-    bit ambiguous [longint];
+    tie_group groups [longint];
+    int fate [longint];
     longint ties;
+    longint groups_free;
+    longint groups_ordered;
+    longint groups_open;
+    longint groups_reordered;
+    longint groups_too_large;
+    string open_notes [$];
     longint now;
     longint dropped;
     longint generated;
@@ -455,6 +520,7 @@ package pgen_model;
     bit [5:0] raised;
     longint first_raise [6];
     int horizon;
+    int horizon_high;
     int peak_pending;
 
     function new(int voices);
@@ -464,7 +530,21 @@ package pgen_model;
         engine[s] = new(s, memory);
       issued_total = 0;
       dropped_total = 0;
+      ties = 0;
+      groups_free = 0;
+      groups_ordered = 0;
+      groups_open = 0;
+      groups_reordered = 0;
+      groups_too_large = 0;
+      horizon_high = 48;
       core_reset();
+    endfunction
+
+    // the highest horizon of the run bounds when a time enters it
+    function void note_horizon(int value);
+      horizon = value;
+      if (value > horizon_high)
+        horizon_high = value;
     endfunction
 
     function void core_reset();
@@ -478,8 +558,8 @@ package pgen_model;
       sum_i.delete();
       sum_q.delete();
       marker.delete();
-      ambiguous.delete();
-      ties = 0;
+      groups.delete();
+      fate.delete();
       now = 0;
       dropped = 0;
       generated = 0;
@@ -545,13 +625,48 @@ package pgen_model;
       return a.serial > b.serial;
     endfunction
 
+    function longint time_key(longint t, int frac);
+      return t * 1024 + longint'(frac);
+    endfunction
+
+    function void join_group(tie_group group, pulse_t member);
+      int position;
+      position = group.member.size();
+      while (position > 0 && (group.member[position - 1].source > member.source
+                              || (group.member[position - 1].source == member.source
+                                  && group.member[position - 1].serial > member.serial)))
+        position--;
+      group.member.insert(position, member);
+      group.settled.insert(position, 1'b0);
+      group.ready.insert(position, 1'b0);
+      group.why.insert(position, "");
+    endfunction
+
     function void insert(pulse_t event_in);
       int position;
-      foreach (queue[i]) begin
-        if (queue[i].t == event_in.t && queue[i].frac == event_in.frac && queue[i].source != event_in.source) begin
+      longint key;
+      bit other;
+      tie_group group;
+      key = time_key(event_in.t, event_in.frac);
+      if (groups.exists(key)) begin
+        join_group(groups[key], event_in);
+      end else begin
+        other = 0;
+        foreach (queue[i])
+          if (queue[i].t == event_in.t && queue[i].frac == event_in.frac && queue[i].source != event_in.source)
+            other = 1;
+        if (other) begin
+          group = new();
+          group.t = event_in.t;
+          group.frac = event_in.frac;
+          group.kind = TIE_WAITING;
+          group.reason = "";
+          foreach (queue[i])
+            if (queue[i].t == event_in.t && queue[i].frac == event_in.frac)
+              join_group(group, queue[i]);
+          join_group(group, event_in);
+          groups[key] = group;
           ties++;
-          for (int k = 0; k < SAMPLES; k++)
-            ambiguous[event_in.t + k] = 1;
         end
       end
       position = queue.size();
@@ -620,6 +735,7 @@ package pgen_model;
           void'(queue.pop_front());
           waiting.push_back(head);
           remember(head);
+          settle(head);
           return 1;
         end
       end
@@ -632,6 +748,7 @@ package pgen_model;
       dropped++;
       dropped_total++;
       remember(head);
+      settle(head);
     endfunction
 
     function void step(longint n);
@@ -664,10 +781,6 @@ package pgen_model;
         peak_pending = pending;
     endfunction
 
-    function bit unchecked(longint n);
-      return ambiguous.exists(n);
-    endfunction
-
     function void expected(longint n, output logic [13:0] out_i, output logic [13:0] out_q,
                            output bit out_marker);
       int total_i;
@@ -687,8 +800,308 @@ package pgen_model;
       end
       while (marker.first(key) && key < n)
         marker.delete(key);
-      while (ambiguous.first(key) && key < n)
-        ambiguous.delete(key);
+      while (groups.first(key) && key < time_key(n - SAMPLES + 2, 0)) begin
+        close_group(groups[key]);
+        groups.delete(key);
+      end
+    endfunction
+
+    // equal-time groups
+    function longint fate_key(int source, longint serial);
+      return (longint'(source) << 40) + serial;
+    endfunction
+
+    // Whether the engine's key for this event was valid before its time entered the
+    // horizon. An event that played was granted by t - L - 2 even with the time base
+    // stopped, and the next key is valid 4 cycles after that grant, later by a code
+    // fetch across a chip advance.
+    function bit key_ready(pulse_t member, output string why);
+      longint previous;
+      longint distance;
+      longint need;
+      why = "";
+      if (member.first) begin
+        if (member.t - horizon_high >= member.enabled_at + ENABLE_MARGIN)
+          return 1;
+        why = $sformatf("source %0d was enabled at %0d, less than %0d cycles before its time entered the horizon",
+                        member.source, member.enabled_at, ENABLE_MARGIN);
+        return 0;
+      end
+      previous = fate_key(member.source, member.serial - 1);
+      if (!fate.exists(previous)) begin
+        why = $sformatf("the event before it of source %0d is not known", member.source);
+        return 0;
+      end
+      if (fate[previous] < 0) begin
+        why = $sformatf("source %0d dropped its event at %0d, so the cycle of that grant is not bounded",
+                        member.source, member.previous_t);
+        return 0;
+      end
+      distance = member.t - member.previous_t;
+      need = horizon_high - LATENCY + 2 + (member.crossed ? FETCH_MARGIN : 0);
+      if (distance >= need)
+        return 1;
+      why = $sformatf("source %0d played an event %0d cycles before, and its key can need %0d",
+                      member.source, distance, need);
+      return 0;
+    endfunction
+
+    function void settle(pulse_t event_done);
+      longint key;
+      tie_group group;
+      bit complete;
+      string why;
+      fate[fate_key(event_done.source, event_done.serial)] = event_done.voice;
+      if (fate.exists(fate_key(event_done.source, event_done.serial - 4)))
+        fate.delete(fate_key(event_done.source, event_done.serial - 4));
+      key = time_key(event_done.t, event_done.frac);
+      if (!groups.exists(key))
+        return;
+      group = groups[key];
+      complete = 1;
+      foreach (group.member[i]) begin
+        if (group.member[i].source == event_done.source && group.member[i].serial == event_done.serial) begin
+          group.member[i].voice = event_done.voice;
+          group.settled[i] = 1;
+          group.ready[i] = key_ready(event_done, why);
+          group.why[i] = why;
+        end
+        complete = complete && group.settled[i];
+      end
+      if (complete)
+        evaluate(group);
+    endfunction
+
+    function void contribution(pulse_t member, int voice, ref int part_i [SAMPLES], ref int part_q [SAMPLES]);
+      logic [63:0] word;
+      int y_i;
+      int y_q;
+      for (int k = 0; k < SAMPLES; k++) begin
+        if (voice < 0) begin
+          y_i = 0;
+          y_q = 0;
+        end else begin
+          word = memory.bank[voice][k * 16 + (member.frac >> 6)];
+          pulse_sample(word, member.frac, member.gain_i, member.gain_q, member.polarity, y_i, y_q);
+        end
+        part_i[k] += y_i;
+        part_q[k] += y_q;
+      end
+    endfunction
+
+    // next order in lexical sequence, 0 after the last
+    function bit next_order(ref int order [LARGEST_GROUP], input int count);
+      int i;
+      int j;
+      int low;
+      int high;
+      int swap;
+      i = count - 2;
+      while (i >= 0 && order[i] >= order[i + 1])
+        i--;
+      if (i < 0)
+        return 0;
+      j = count - 1;
+      while (order[j] <= order[i])
+        j--;
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+      low = i + 1;
+      high = count - 1;
+      while (low < high) begin
+        swap = order[low];
+        order[low] = order[high];
+        order[high] = swap;
+        low++;
+        high--;
+      end
+      return 1;
+    endfunction
+
+    // All members share one time, so whatever the order, the i-th of them in the queue
+    // takes the voice (or the drop) that position i took in source order. Each order
+    // is therefore a permutation of the members over those positions.
+    function void evaluate(tie_group group);
+      int count;
+      int order [LARGEST_GROUP];
+      int base_i [SAMPLES];
+      int base_q [SAMPLES];
+      int part_i [SAMPLES];
+      int part_q [SAMPLES];
+      int top;
+      bit ordered;
+      bit valid;
+      bit known;
+      tie_outcome outcome;
+      string sources;
+      count = group.member.size();
+      top = 0;
+      sources = "";
+      foreach (group.member[i]) begin
+        if (group.member[i].source > top)
+          top = group.member[i].source;
+        sources = {sources, $sformatf(" %0d", group.member[i].source)};
+      end
+      ordered = 1;
+      foreach (group.member[i]) begin
+        if (group.member[i].source != top && !group.ready[i]) begin
+          if (ordered)
+            group.reason = group.why[i];
+          ordered = 0;
+        end
+      end
+      if (count > LARGEST_GROUP) begin
+        group.kind = TIE_TOO_LARGE;
+        group.reason = $sformatf("%0d events are too many to try every order", count);
+        groups_too_large++;
+        return;
+      end
+
+      for (int k = 0; k < SAMPLES; k++) begin
+        base_i[k] = 0;
+        base_q[k] = 0;
+      end
+      foreach (group.member[i])
+        contribution(group.member[i], group.member[i].voice, base_i, base_q);
+      for (int i = 0; i < LARGEST_GROUP; i++)
+        order[i] = i;
+      do begin
+        valid = 1;
+        for (int i = 0; i < count; i++)
+          for (int j = i + 1; j < count; j++)
+            if (group.member[order[i]].source == group.member[order[j]].source
+                && group.member[order[i]].serial > group.member[order[j]].serial)
+              valid = 0;
+        if (valid) begin
+          for (int k = 0; k < SAMPLES; k++) begin
+            part_i[k] = 0;
+            part_q[k] = 0;
+          end
+          for (int i = 0; i < count; i++)
+            contribution(group.member[order[i]], group.member[i].voice, part_i, part_q);
+          for (int k = 0; k < SAMPLES; k++) begin
+            part_i[k] -= base_i[k];
+            part_q[k] -= base_q[k];
+          end
+          known = 0;
+          foreach (group.outcome[o]) begin
+            if (group.outcome[o].delta_i == part_i && group.outcome[o].delta_q == part_q)
+              known = 1;
+          end
+          if (!known) begin
+            outcome = new();
+            outcome.delta_i = part_i;
+            outcome.delta_q = part_q;
+            outcome.alive = 1;
+            outcome.seen = 0;
+            outcome.order = "";
+            for (int i = 0; i < count; i++)
+              outcome.order = {outcome.order, $sformatf(" %0d", group.member[order[i]].source)};
+            group.outcome.push_back(outcome);
+          end
+        end
+      end while (next_order(order, count));
+
+      if (group.outcome.size() == 1) begin
+        group.kind = TIE_FREE;
+        groups_free++;
+      end else if (ordered) begin
+        group.kind = TIE_SOURCE_ORDER;
+        groups_ordered++;
+      end else begin
+        group.kind = TIE_OPEN;
+        groups_open++;
+        group.reason = $sformatf("time %0d.%0d, sources%s: %s", group.t, group.frac, sources, group.reason);
+      end
+    endfunction
+
+    // the first outcome is source order; note which orders the output left standing
+    function void close_group(tie_group group);
+      string played;
+      if (group.kind != TIE_OPEN && group.kind != TIE_TOO_LARGE)
+        return;
+      played = "";
+      foreach (group.outcome[o])
+        if (group.outcome[o].alive)
+          played = {played, played == "" ? "" : " or", group.outcome[o].order};
+      if (group.kind == TIE_OPEN && !group.outcome[0].alive)
+        groups_reordered++;
+      if (open_notes.size() < 8)
+        open_notes.push_back(group.kind == TIE_OPEN ? $sformatf("%s; played as%s", group.reason, played)
+                                                    : $sformatf("time %0d.%0d: %s", group.t, group.frac, group.reason));
+    endfunction
+
+    // compare one output sample; open groups that cover it must agree on one order
+    // each across all of their samples
+    function int judge(longint n, logic [13:0] out_i, logic [13:0] out_q);
+      tie_group covering [$];
+      int total_i;
+      int total_q;
+      int sum_open_i;
+      int sum_open_q;
+      int pick [$];
+      int carry;
+      bit matched;
+      bit usable;
+      bit uncompared;
+      total_i = sum_i.exists(n) ? sum_i[n] : 0;
+      total_q = sum_q.exists(n) ? sum_q[n] : 0;
+      uncompared = 0;
+      foreach (groups[key]) begin
+        if (key < time_key(n - SAMPLES + 1, 0) || key >= time_key(n + 1, 0))
+          continue;
+        if (groups[key].kind == TIE_WAITING)
+          return JUDGE_MISMATCH;
+        if (groups[key].kind == TIE_TOO_LARGE)
+          uncompared = 1;
+        if (groups[key].kind == TIE_OPEN)
+          covering.push_back(groups[key]);
+      end
+      if (uncompared)
+        return JUDGE_NOT_COMPARED;
+      if (covering.size() == 0)
+        return (out_i == 14'(round_output(total_i)) && out_q == 14'(round_output(total_q))) ? JUDGE_EXACT
+                                                                                           : JUDGE_MISMATCH;
+
+      foreach (covering[g]) begin
+        pick.push_back(0);
+        foreach (covering[g].outcome[o])
+          covering[g].outcome[o].seen = 0;
+      end
+      matched = 0;
+      forever begin
+        usable = 1;
+        sum_open_i = total_i;
+        sum_open_q = total_q;
+        foreach (covering[g]) begin
+          if (!covering[g].outcome[pick[g]].alive)
+            usable = 0;
+          sum_open_i += covering[g].outcome[pick[g]].delta_i[n - covering[g].t];
+          sum_open_q += covering[g].outcome[pick[g]].delta_q[n - covering[g].t];
+        end
+        if (usable && out_i == 14'(round_output(sum_open_i)) && out_q == 14'(round_output(sum_open_q))) begin
+          matched = 1;
+          foreach (covering[g])
+            covering[g].outcome[pick[g]].seen = 1;
+        end
+        carry = 0;
+        while (carry < covering.size()) begin
+          pick[carry]++;
+          if (pick[carry] < covering[carry].outcome.size())
+            break;
+          pick[carry] = 0;
+          carry++;
+        end
+        if (carry == covering.size())
+          break;
+      end
+      if (!matched)
+        return JUDGE_MISMATCH;
+      foreach (covering[g])
+        foreach (covering[g].outcome[o])
+          covering[g].outcome[o].alive = covering[g].outcome[o].alive && covering[g].outcome[o].seen;
+      return JUDGE_ONE_OF;
     endfunction
 
     function string describe(longint n);

@@ -91,10 +91,8 @@ module pgen_tb;
   longint samples_checked = 0;
   longint markers_seen = 0;
   longint samples_active = 0;
-  longint samples_skipped = 0;
-  // samples where equal-time events of different sources are held to source order
-  longint strict_from = -1;
-  longint strict_to = -1;
+  longint samples_open = 0;
+  longint samples_uncompared = 0;
   int peak_output = 0;
   bit check_lanes = 1'b0;
   bit check_ports = 1'b0;
@@ -125,6 +123,7 @@ module pgen_tb;
   longint access_high = 0;
   realtime access_ack_time = 0;
   int access_cycles = 0;
+  int ack_hold = 0;
   bit access_abandoned = 1'b0;
   int accesses_since_reset = 0;
   int cfg_reset_cycles = 0;
@@ -217,17 +216,21 @@ module pgen_tb;
     logic [13:0] expect_q;
     bit expect_marker;
     bit good;
+    int verdict;
     if (check_lanes) begin
       expect_i = '0;
       expect_q = '0;
       expect_marker = 1'b0;
-      if (running && model_live)
+      if (running && model_live) begin
         model.expected(now_abs, expect_i, expect_q, expect_marker);
-      good = (dac_i === expect_i) && (dac_q === expect_q) && (dac_marker === expect_marker);
-      if (!good && running && model_live && model.unchecked(now_abs) && dac_marker === expect_marker
-          && !$isunknown({dac_i, dac_q}) && !(now_abs >= strict_from && now_abs <= strict_to)) begin
-        good = 1'b1;
-        samples_skipped++;
+        verdict = $isunknown({dac_i, dac_q}) ? JUDGE_MISMATCH : model.judge(now_abs, dac_i, dac_q);
+        good = (verdict != JUDGE_MISMATCH) && (dac_marker === expect_marker);
+        if (verdict == JUDGE_ONE_OF)
+          samples_open++;
+        if (verdict == JUDGE_NOT_COMPARED)
+          samples_uncompared++;
+      end else begin
+        good = (dac_i === expect_i) && (dac_q === expect_q) && (dac_marker === expect_marker);
       end
       if (!good && in_core_reset && dac_i === 14'd0 && dac_q === 14'd0 && dac_marker === 1'b0)
         good = 1'b1;
@@ -371,6 +374,12 @@ module pgen_tb;
       fail($sformatf("cfg_rdata is 0x%08h after a write to 0x%04h", cfg_rdata, address));
     if (!write && $isunknown(cfg_rdata))
       fail($sformatf("cfg_rdata is unknown for a read of 0x%04h", address));
+    repeat (ack_hold) begin
+      @(negedge clk_cfg);
+      if (rst_cfg_n && (cfg_ack !== 1'b1 || cfg_rdata !== read_data))
+        fail($sformatf("cfg_ack %b and cfg_rdata 0x%08h are not held while cfg_req stays high after the access to 0x%04h",
+                       cfg_ack, cfg_rdata, address));
+    end
     accesses_since_reset++;
     cfg_req = 1'b0;
     cycles = 0;
@@ -390,6 +399,8 @@ module pgen_tb;
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
+    if (address == REG_HORIZON && model != null)
+      model.note_horizon(int'(data[7:0]));
     cfg_access(1'b1, address, data, unused);
     if (address == REG_STAGE)
       stage_value = data;
@@ -893,7 +904,8 @@ module pgen_tb;
         plans[s].delay[k] = time_10(64 * k, 16 * random.range(0, 1));
       random_gains(plans[s]);
       random_codes(plans[s]);
-      plans[s].polarity[0][1:0] = 2'b11;
+      // chips 0 and 1 of opposite polarity
+      plans[s].polarity[0][1:0] = 2'b01;
     end
     plans[1].period = plans[1].period + ppm;
     plans[5].period = plans[5].period - ppm;
@@ -960,6 +972,8 @@ module pgen_tb;
 
   task automatic test_sametime();
     source_plan plans [16];
+    int tied_early [4] = '{2, 5, 8, 14};
+    int tied_late [5] = '{1, 3, 4, 12, 13};
     int base;
     int first;
     int count;
@@ -971,11 +985,9 @@ module pgen_tb;
     base = 300;
 
     // sources 2 and 3 share one time; the four events of this cycle enter the horizon
-    // in one cycle, so the selector takes source 2 first and the tie is checked
+    // in one cycle, so the selector takes source 2 first
     for (int s = 0; s < 4; s++)
       add_target(s, 0, 6 * 64 + (s == 3 ? 20 : 10 * s));
-    strict_from = base;
-    strict_to = base + SAMPLES - 1;
     for (int k = 0; k < 4; k++)
       add_target(4, 100, 6 * 64 + 5 * k);
     for (int s = 5; s < 9; s++)
@@ -984,6 +996,14 @@ module pgen_tb;
       add_target(s, 191 + s, 6 * 64 + random.range(0, 40));
     for (int s = 5; s < 9; s++)
       add_target(s, 330 + s, 6 * 64 + random.range(0, 40));
+    // Two groups of one time outside cycle 0, the first with one source of each
+    // selector group. Every engine played its previous event long enough before, so
+    // both groups play in source order. In the second, five events for four voices,
+    // the order also decides which event is dropped.
+    foreach (tied_early[i])
+      add_target(tied_early[i], 440, 6 * 64 + 30);
+    foreach (tied_late[i])
+      add_target(tied_late[i], 460, 6 * 64 + 30);
     add_target(9, 350, 6 * 64 + 10);
     add_target(9, 350, 6 * 64 + 15);
     add_target(10, 351, 6 * 64 + random.range(0, 40));
@@ -1021,6 +1041,8 @@ module pgen_tb;
       plans[s].period = cycles_24(1000, 0);
       plans[s].minper = 24'd900;
       plans[s].lastchip = 0;
+      // a drift of one fraction step, seen from chip 2 on
+      plans[s].drift = 24'h004000;
       random_gains(plans[s]);
       random_codes(plans[s]);
       plans[s].position[0] = 32'd0;
@@ -1056,7 +1078,6 @@ module pgen_tb;
     end
 
     reg_write(REG_HORIZON, 32'd100);
-    model.horizon = 100;
     for (int s = 0; s < 16; s++)
       send_parameters(s, plans[s]);
     load_phase(6, 1'b0);
@@ -1091,6 +1112,44 @@ module pgen_tb;
       $display("sametime: chip %0d, %0d events issued and %0d dropped", chip, issued, late);
     end
     run_to(base + 3000);
+  endtask
+
+  task automatic rule_write(input int source, input int id, input logic [47:0] value, input bit accept);
+    send_setp(source, id, value, accept);
+    while (stream_words.size() > 0 || seq_valid)
+      @(negedge clk_seq);
+    idle_cycles(40);
+    if (accept) begin
+      check_error(6'h00, 6'h3f, $sformatf("write of parameter %0d to source %0d", id, source));
+    end else begin
+      check_error(6'h01, 6'h3e, $sformatf("refused write of parameter %0d to source %0d", id, source));
+      clear_error(6'h01);
+    end
+  endtask
+
+  // every engine checks its own rules. From reset, OFFSET 1.0, MINPER 2 and SPAN 1.0 are
+  // refused. At MINPER 1023 the sum OFFSET + SPAN is then taken exactly to the limit
+  // with every bit of each field set in one of two writes, and one step below it.
+  task automatic check_rules(input int source);
+    rule_write(source, PAR_OFFSET, {28'd0, time_10(1, 0)}, 1'b0);
+    rule_write(source, PAR_MINPER, 48'd2, 1'b0);
+    rule_write(source, PAR_SPAN, {28'd0, time_10(1, 0)}, 1'b0);
+    send_setp(source, PAR_PERIOD, cycles_24(1023, 0), 1'b1);
+    send_setp(source, PAR_MINPER, 48'd1023, 1'b1);
+    rule_write(source, PAR_SPAN, 48'h00401, 1'b1);
+    rule_write(source, PAR_OFFSET, 48'hff7ff, 1'b0);
+    send_setp(source, PAR_OFFSET, 48'hff7fe, 1'b1);
+    rule_write(source, PAR_SPAN, 48'h00001, 1'b1);
+    rule_write(source, PAR_OFFSET, 48'hffbff, 1'b0);
+    send_setp(source, PAR_OFFSET, 48'h00401, 1'b1);
+    rule_write(source, PAR_SPAN, 48'hff7ff, 1'b0);
+    send_setp(source, PAR_SPAN, 48'hff7fe, 1'b1);
+    rule_write(source, PAR_OFFSET, 48'h00001, 1'b1);
+    rule_write(source, PAR_SPAN, 48'hffbff, 1'b0);
+    send_setp(source, PAR_SPAN, 48'd0, 1'b1);
+    send_setp(source, PAR_OFFSET, 48'd0, 1'b1);
+    send_setp(source, PAR_MINPER, 48'd1, 1'b1);
+    rule_write(source, PAR_PERIOD, cycles_24(1, 0), 1'b1);
   endtask
 
   // position offset at its bound, refused parameter writes and a clamped tap delay
@@ -1154,15 +1213,8 @@ module pgen_tb;
     plans[5].start = cycles_24(2000, 10);
     plans[5].polarity[0][0] = 1'b1;
 
-    // every engine checks its own rules: from reset, OFFSET 1.0 and MINPER 2 are refused
-    for (int i = 0; i < 32; i++) begin
-      send_setp(i / 2, i % 2 == 0 ? PAR_OFFSET : PAR_MINPER, i % 2 == 0 ? {28'd0, time_10(1, 0)} : 48'd2, 1'b0);
-      while (stream_words.size() > 0 || seq_valid)
-        @(negedge clk_seq);
-      idle_cycles(40);
-      check_error(6'h01, 6'h3e, $sformatf("refused write to source %0d", i / 2));
-      clear_error(6'h01);
-    end
+    for (int s = 0; s < SOURCES; s++)
+      check_rules(s);
 
     send_parameters(0, plans[0]);
     send_parameters(1, plans[1]);
@@ -1247,6 +1299,7 @@ module pgen_tb;
     logic [31:0] data;
     logic [63:0] word;
     int address;
+    ack_hold = 2;
     check_reset_values(32'd48, "reset values");
 
     // unmapped addresses read 0, writes to them and to read-only registers are ignored
@@ -1684,7 +1737,6 @@ module pgen_tb;
     horizon = random.range(56, 72);
     load = 0.0;
     reg_write(REG_HORIZON, horizon);
-    model.horizon = horizon;
     for (int s = 0; s < count; s++) begin
       plans[s] = new();
       plans[s].ntaps = random.range(0, 7);
@@ -1741,6 +1793,111 @@ module pgen_tb;
     $display("random: %0d events issued and %0d dropped", issued, late);
   endtask
 
+  // Code fetches under load. Source 15 first walks one-tap chips at exactly the
+  // period that its walk takes, so a fetch that waits for any other source makes it
+  // fall behind for good; its period then drifts up to leave room. Later, sources 0
+  // to 10 and 12 to 14 are enabled in bursts while source 11 walks short chips far
+  // inside the horizon, so its fetches wait behind theirs while its own events are
+  // granted, and code words are read meanwhile. The bursting sources start far
+  // beyond the run and play nothing.
+  // a source enabled while the time base is stopped gets its first event into a voice; the lanes must
+  // stay at zero when NOW is then preset, although the voice sees its issue time pass
+  task automatic test_stopped_preset();
+    source_plan plan;
+    load_phase(0, 1'b0);
+    plan = new();
+    plan.period = cycles_24(200, 0);
+    plan.minper = 24'd150;
+    plan.ntaps = 0;
+    plan.lastchip = 15;
+    plan.start = cycles_24(16, 0);
+    plan.gain_i[0] = 1500;
+    plan.gain_q[0] = -900;
+    random_codes(plan);
+    configure_source(0, plan);
+    flush_taps();
+    send_enable(16'h0001, 16'h0000);
+    stream_drain("stopped_preset enable");
+    idle_cycles(200);
+    reg_write(REG_NOW, 32'd4);
+    idle_cycles(230);
+  endtask
+
+  task automatic test_fetch();
+    source_plan pace;
+    source_plan walker;
+    logic [15:0] bursting;
+    longint hold;
+    longint issued;
+    longint late;
+    int address;
+    bursting = 16'h77ff;
+    // the drift of source 15 moves its events through every phase
+    for (int phase = 0; phase < 16; phase++)
+      load_phase(phase, 1'b0);
+
+    pace = new();
+    pace.period = cycles_24(5, 0);
+    pace.minper = 24'd5;
+    pace.offset = time_10(1, 0);
+    pace.drift = 24'h014000;
+    pace.lastchip = 511;
+    pace.start = cycles_24(100, 9 * 64 + 11);
+    random_gains(pace);
+    random_codes(pace);
+    configure_source(15, pace);
+
+    walker = new();
+    walker.period = cycles_24(8, 0);
+    walker.minper = 24'd8;
+    walker.offset = time_10(3, 0);
+    walker.lastchip = 31;
+    walker.start = cycles_24(1800, 3 * 64 + 7);
+    random_gains(walker);
+    random_codes(walker);
+    configure_source(11, walker);
+    load_code(1'b0, 11 * 16 + 1, ~walker.position[0]);
+    load_code(1'b1, 11 * 16 + 1, ~walker.polarity[0]);
+
+    for (int s = 0; s < SOURCES; s++) begin
+      if (bursting[s]) begin
+        send_setp(s, PAR_START, cycles_24(longint'(1) << 22, 0), 1'b1);
+        load_code(1'b0, s * 16, random.word());
+        load_code(1'b1, s * 16, random.word());
+      end
+    end
+    flush_taps();
+    send_enable(16'h8800, 16'h0000);
+    stream_drain("fetch set-up");
+    start_timebase();
+
+    run_to(1600);
+    reg_write(REG_HORIZON, 32'd120);
+    hold = 2000;
+    for (int burst = 0; burst < 30; burst++) begin
+      send(word_wait(hold + 200 * burst));
+      send_enable(bursting, 16'h0000);
+      repeat (16)
+        send(64'd0);
+      send_enable(16'h0000, bursting);
+    end
+
+    // A code read that meets a fetch in its first cycle must wait for it. The word
+    // read is the complement of the one that source 11 fetches.
+    address = 11 * 16 + 1;
+    while (stream_words.size() > 0 || seq_valid) begin
+      reg_expect(BASE_POSITION + 16'(address), model.memory.position[address], 32'hffff_ffff, "code word read");
+      reg_expect(BASE_POLARITY + 16'(address), model.memory.polarity[address], 32'hffff_ffff, "code word read");
+    end
+    stream_drain("fetch bursts");
+    poll_status(STATUS_SOURCES, 32'h8800_0000, "bursting sources disabled");
+    run_to(hold + 200 * 30 + 300);
+    read_counter(1'b0, issued, "fetch");
+    read_counter(1'b1, late, "fetch");
+    $display("fetch: %0d events issued and %0d dropped", issued, late);
+    check_error(6'd0, 6'h3f, "fetch");
+  endtask
+
   initial begin
     random = new(1);
     stream_random = new(2);
@@ -1772,6 +1929,8 @@ module pgen_tb;
       "rst_cfg": test_rst_cfg();
       "fifo_wrap": test_fifo_wrap();
       "random": test_random();
+      "fetch": test_fetch();
+      "stopped_preset": test_stopped_preset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1789,8 +1948,17 @@ module pgen_tb;
     if (model.peak_pending >= QUEUE_DEPTH - 1)
       $display("note: up to %0d events were inside the horizon at once", model.peak_pending);
     if (model.ties > 0)
-      $display("note: %0d pairs of events from different sources had equal times, %0d of their samples differed from the source-order guess and were not checked",
-               model.ties, samples_skipped);
+      $display("note: %0d groups of events from different sources had equal times: %0d play alike in any order, %0d were held to source order, %0d were open",
+               model.ties, model.groups_free, model.groups_ordered, model.groups_open + model.groups_too_large);
+    if (model.groups_open > 0)
+      $display("note: %0d samples of open groups matched one of the orders that each group can take, and %0d groups played in an order other than source order",
+               samples_open, model.groups_reordered);
+    if (samples_uncompared > 0)
+      $display("note: %0d samples were not compared", samples_uncompared);
+    foreach (model.open_notes[i])
+      $display("note:   open group at %s", model.open_notes[i]);
+    if (model.groups_open + model.groups_too_large > model.open_notes.size())
+      $display("note:   and %0d open groups more", model.groups_open + model.groups_too_large - model.open_notes.size());
     $display("pgen_tb: %0d samples checked (%0d not zero), %0d mismatches, %0d markers, %0d events issued and %0d dropped by the model",
              samples_checked, samples_active, mismatches, markers_seen, model.issued_total, model.dropped_total);
     $display("pgen_tb: largest expected lane value %0d", peak_output);
