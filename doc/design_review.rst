@@ -168,19 +168,31 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        cycles, in the stream FIFO.
      - The unit test of the flush delays a whole synchronizer by a cycle
        (run r16); it does not skew bits of one word.
-   * - Samples where two events of different sources share a time are not
-       compared, except in cycle 0 of the ``sametime`` run.
-     - The model does not know in which cycle each event reaches the queue,
-       and equal times keep arrival order. A selector fault that swaps such a
-       pair elsewhere goes unseen.
-   * - Mutant: engine 11's code fetch request dropped by any other step of
-       its walk while the request waits.
-     - A probe of the ten runs found no step of engine 11's walk while its
-       fetch waited (and none of any engine in ``workload``, ``drift``,
-       ``sametime`` and ``random``). Fetches wait long only after an enable,
-       while the engine has nothing else to do. A run that shows it needs an
-       engine with several chips inside the horizon and lower sources that
-       fetch in every cycle, and none was written.
+   * - Samples of equal-time events of different sources whose order the
+       specification leaves open (a lower source's previous event was
+       dropped, or came less than H - L + 2 cycles before, 32 more across a
+       chip advance).
+     - The model cannot bound when such a key became valid, so the samples
+       are checked against every order the group can take, and each group is
+       listed at the end of the run. A fault that swaps only such pairs goes
+       unseen. Pairs whose order is fixed are compared exactly, and a
+       selector with equal ranks inverted fails ``drift`` and ``sametime``
+       (run r17).
+   * - Mutants 1 and 9 of draw 2: the stream FIFO's flush steps taken outside
+       a reset (read side from STOP to CLEARED, write side from RUN straight
+       to CLEARED).
+     - Reached only with a reset shorter than the 20 ns minimum, which the
+       bench does not apply. Read as changing nothing, not proved.
+   * - Control mutant 93 of draw 3: the register access sequence leaves the
+       table phase before the table is done.
+     - The same table access is then made again, which stores or reads the
+       same word and ends before the next access reaches the core. Read as
+       changing nothing, not proved.
+   * - Control mutant 100 of draw 3: the queue decides releases and drops in
+       the cycle after a NOW write.
+     - It changes the output only for an event entering the queue in that
+       cycle, which the NOW rule excludes and which the bench cannot time.
+       Read as changing nothing, not proved.
    * - Mutant 20 of the default draw: the FIFO register file's read enable
        held high.
      - Proved equal to the RTL only with an unknown of the original taken as
