@@ -15,3 +15,4 @@ r13,2026-12-22,914c87b,sign-off --release,+0.0277,0,+0.0111,0,0,9582,66301,relea
 r14,2026-12-22,3017968,drc draws,,,,,0,,,drc with seeds 2 to 5: 0 violations in each; 145 of 270 windows covered by five draws
 r15,2026-12-22,04c933f,views,,,,,,,,views of both modes and three corners checked; read-back of two copies within 0.5 ps of flat timing after reference arrival and common-path credit
 r16,2026-12-22,0e4b0c0,unit tests,,,,,,,,FIFO flush under synchronizer skew: 1500 flushes pass, bad copies fail; mutants 1 20 107 proved equivalent, 9 changes the lanes
+r17,2026-12-22,b4de638,bench,,,,,,,,every sample compared; fetch and stopped_preset runs; mutants 28/30 default, 28/30 draw 2, 30/30 draw 3
