@@ -16,3 +16,4 @@ r14,2026-12-22,3017968,drc draws,,,,,0,,,drc with seeds 2 to 5: 0 violations in 
 r15,2026-12-22,04c933f,views,,,,,,,,views of both modes and three corners checked; read-back of two copies within 0.5 ps of flat timing after reference arrival and common-path credit
 r16,2026-12-22,0e4b0c0,unit tests,,,,,,,,FIFO flush under synchronizer skew: 1500 flushes pass, bad copies fail; mutants 1 20 107 proved equivalent, 9 changes the lanes
 r17,2026-12-22,b4de638,bench,,,,,,,,every sample compared; fetch and stopped_preset runs; mutants 28/30 default, 28/30 draw 2, 30/30 draw 3
+r18,2026-12-22,49bd3b2,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,SIGNOFF PASS with the r17 bench; mutants 93.3%; recorded figures unchanged
