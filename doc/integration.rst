@@ -5,7 +5,7 @@ Ylivieska-PGEN is delivered as one hard block, ``pgen``, placed twice on the
 tester ASIC (one copy per RF port) from the same GDS. This note gives what the
 chip level needs from it and what it must give it. Port functions and budgets
 are in the Ylivieska-PGEN interface document. Every figure names the run that
-produced it. The layout is the same routed DEF in runs r11 to r15.
+produced it. The layout is the same routed DEF in runs r11 to r19.
 
 Views
 -----
@@ -84,8 +84,8 @@ Every lane and the marker change within 35 ps of the rising edge of
 ``clk_fwd`` at the block's pins, at SS and FF. The lanes leave from launch
 registers on one clock leaf through one output buffer type, and ``clk_fwd``
 leaves through an ICG and three BUFx2 on the same leaf. The lane table
-(document Lane timing at the pins) gives each lane's offset from ``clk_fwd`` at the pins: within
-17.4 ps at SS and FF (runs r11, r15).
+(document Lane timing at the pins) gives each lane's offset from ``clk_fwd``
+at the pins: within 17.4 ps at SS and FF (runs r11, r15).
 
 The window must be taken from the lane table, or from flat timing of
 ``pgen.v`` with its SPEF. The timing model cannot see the clock path that a
