@@ -17,3 +17,4 @@ r15,2026-12-22,04c933f,views,,,,,,,,views of both modes and three corners checke
 r16,2026-12-22,0e4b0c0,unit tests,,,,,,,,FIFO flush under synchronizer skew: 1500 flushes pass, bad copies fail; mutants 1 20 107 proved equivalent, 9 changes the lanes
 r17,2026-12-22,b4de638,bench,,,,,,,,every sample compared; fetch and stopped_preset runs; mutants 28/30 default, 28/30 draw 2, 30/30 draw 3
 r18,2026-12-22,49bd3b2,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,SIGNOFF PASS with the r17 bench; mutants 93.3%; recorded figures unchanged
+r19,2026-12-22,817e804,release,+0.0277,0,+0.0111,0,0,9582,66301,clean-checkout make signoff and --release: SIGNOFF PASS; own checks and read-back pass; same DEF as r11; tag v1.0
