@@ -18,6 +18,7 @@ PNR_CHECKS.5_grid := clocked power_grid
 PNR_CHECKS.9_detail_place := clocked placement power_grid
 PNR_CHECKS.10_cts := clocked placement power_grid
 PNR_CHECKS.11_global_route := clocked placement power_grid
+PNR_CHECKS.11_1_decap := clocked placement power_grid
 PNR_CHECKS.12_detail_route := clocked routed route_violations
 PNR_CHECKS.13_final := clocked placement power_grid routed route_violations antennas
 PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
