@@ -8,7 +8,6 @@ SHELL := /bin/bash
 TOP := pgen
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
 EQUIV_DIR := $(BUILD)/equivalence
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,32 +24,50 @@ TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 SDC_FUNC := constraints/clocks_func.sdc constraints/electrical.sdc constraints/interfaces_func.sdc constraints/crossings.sdc
 SDC_SHIFT := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
-# releases: 1.0 is the routed layout of the flow (13_final); 1.1, the default, is the lane window ECO on that
-# layout (lane_eco), signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window
-RELEASE ?= 1.1
+# releases: 1.0 is the routed layout of the flow (13_final); 1.1 is the lane window ECO on that layout (lane_eco),
+# signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2, the default, is
+# a new layout of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1
+RELEASE ?= 1.2
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
+LAYOUT.1.2 := 13_final
+FLOW_RELEASE.1.0 := 1.0
+FLOW_RELEASE.1.1 := 1.0
+FLOW_RELEASE.1.2 := 1.2
 SIGNOFF_CONFIG.1.0 := $(TOP)
 SIGNOFF_CONFIG.1.1 := $(TOP)_eco
+SIGNOFF_CONFIG.1.2 := $(TOP)_spares
 LANE_TARGET.1.0 := 35
 LANE_TARGET.1.1 := 12
+LANE_TARGET.1.2 := 12
 ifeq ($(LAYOUT.$(RELEASE)),)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
-# the routed layout that GDS, views and sign-off take
+# the flow of a release, its folder and the routed layout that GDS, views and sign-off take
+FLOW_RELEASE := $(FLOW_RELEASE.$(RELEASE))
+FLOW_DIR := $(BUILD)/$(if $(filter 1.0,$(FLOW_RELEASE)),flow,flow-$(FLOW_RELEASE))
 LAYOUT := $(LAYOUT.$(RELEASE))
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 FINAL_DEF := $(FLOW_DIR)/$(LAYOUT).def
 FINAL_GDS := $(FLOW_DIR)/$(if $(filter 13_final,$(LAYOUT)),final,$(LAYOUT)).gds
-# the routed DEF of release 1.0, which the flow rebuilds byte for byte
-RELEASE_1_0_SUM := doc/release_1.0.sha256
+PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
+# routed DEFs of the older releases, which make rebuilds byte for byte
+OLD_RELEASES := 1.0 1.1
+RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
+RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
 VIEWS_DIR := $(BUILD)/views
-export FLOW_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS FAST_LIBS TYPICAL_LIBS MEMORIES VT_FLAVOURS
+export FLOW_DIR FLOW_RELEASE SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS FAST_LIBS TYPICAL_LIBS MEMORIES VT_FLAVOURS
 
-# layout stages and what each one reads
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
-          10_cts 11_global_route 12_detail_route 13_final 14_eco
+# layout stages and what each one reads; release 1.2 adds the spare clusters after the stitched global placement
+# and decap after global routing
+STAGES.1.0 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place \
+              10_cts 11_global_route 12_detail_route 13_final 14_eco
+STAGES.1.2 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 8_1_spares \
+              9_detail_place 10_cts 11_global_route 11_1_decap 12_detail_route 13_final
+STAGES := $(STAGES.$(FLOW_RELEASE))
+# the stage before $(1) in the release's list
+stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,99,$(2))))
+previous = $(lastword $(call stages_before,$(1),$(STAGES)))
 STAGE_COMMON := flow/open.tcl flow/settings/common.tcl $(SDC_FUNC)
 CORNER_COMMON := flow/open_corners.tcl flow/settings/common.tcl flow/settings/corners.tcl flow/report_timing.tcl $(SDC_FUNC)
 inputs.synth := design.json $(RTL) tools/synth.tcl $(SDC_FUNC)
@@ -62,12 +79,16 @@ inputs.5_grid := $(FLOW_DIR)/4_taps.odb flow/5_grid.tcl flow/settings/grid.tcl $
 inputs.6_scan_swap := $(FLOW_DIR)/5_grid.odb flow/6_scan_swap.tcl flow/settings/scan.tcl $(STAGE_COMMON)
 inputs.7_global_place := $(FLOW_DIR)/6_scan_swap.odb flow/7_global_place.tcl flow/settings/place.tcl $(STAGE_COMMON)
 inputs.8_scan_stitch := $(FLOW_DIR)/7_global_place.odb flow/8_scan_stitch.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(STAGE_COMMON)
-inputs.9_detail_place := $(FLOW_DIR)/8_scan_stitch.odb flow/9_detail_place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(STAGE_COMMON)
+inputs.8_1_spares := $(FLOW_DIR)/8_scan_stitch.odb flow/8_1_spares.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(STAGE_COMMON)
+inputs.9_detail_place := $(FLOW_DIR)/$(call previous,9_detail_place).odb flow/9_detail_place.tcl flow/settings/floorplan.tcl \
+                         flow/settings/place.tcl $(STAGE_COMMON)
 inputs.10_cts := $(FLOW_DIR)/9_detail_place.odb flow/10_cts.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
                  flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl $(CORNER_COMMON)
 inputs.11_global_route := $(FLOW_DIR)/10_cts.odb flow/11_global_route.tcl flow/flow_constraints.tcl flow/settings/place.tcl \
                           flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(CORNER_COMMON)
-inputs.12_detail_route := $(FLOW_DIR)/11_global_route.odb flow/12_detail_route.tcl flow/settings/route.tcl $(CORNER_COMMON)
+inputs.11_1_decap := $(FLOW_DIR)/11_global_route.odb flow/11_1_decap.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl \
+                     flow/settings/decap.tcl $(STAGE_COMMON)
+inputs.12_detail_route := $(FLOW_DIR)/$(call previous,12_detail_route).odb flow/12_detail_route.tcl flow/settings/route.tcl $(CORNER_COMMON)
 inputs.13_final := $(FLOW_DIR)/12_detail_route.odb flow/13_final.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
                    flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/final.tcl $(CORNER_COMMON)
 # the ECO reads sign-off's parasitics when ECO_SPEF_DIR names its folder (build/signoff/pgen/parasitics)
@@ -108,7 +129,7 @@ check-floorplan: $(FLOW_DIR)/8_scan_stitch.odb
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 early: $(FLOW_DIR)/9_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(PLACED_DEF)
 
 picture: $(BUILD)/$(TOP)_placed.png
 
@@ -232,7 +253,7 @@ $(BUILD)/$(TOP)_routed.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
 
 # the whole sign-off, then the project's own checks; either failing fails the target
 SIGNOFF_CORES := 8
-signoff: $(FINAL_GDS) views routed-picture
+signoff: $(FINAL_GDS) views routed-picture $(if $(filter 1.2,$(RELEASE)),old-releases)
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml $(if $(filter 1.0,$(RELEASE)),-D layout=$(LAYOUT)) \
 	    -j $(SIGNOFF_CORES) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
@@ -257,7 +278,7 @@ pin-table:
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
-OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table release-1.0
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(OLD_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)
 OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_LAYOUT).v
@@ -368,16 +389,21 @@ own-lane-table:
 	} > $(OWN_DIR)/lane-table.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/lane-table.status
 	$(call own_result,lane-table)
 
-# the routed DEF of release 1.0, rebuilt by the flow, against its recorded sum
-own-release-1.0:
+# the routed DEFs of the older releases, rebuilt by make, against their recorded sums
+$(OLD_RELEASES:%=own-release-%): own-release-%:
 	@mkdir -p $(OWN_DIR)
 	@status=0; { \
-	    $(MAKE) --no-print-directory $(FLOW_DIR)/13_final.odb RELEASE=1.0 && \
-	    if sha256sum --strict --check $(RELEASE_1_0_SUM); then \
-	        echo "PASS release 1.0: the flow rebuilds the routed DEF of release 1.0 byte for byte ($$(cut -c1-12 $(RELEASE_1_0_SUM)))"; \
-	    else echo "FAIL release 1.0: 13_final.def differs from the sum in $(RELEASE_1_0_SUM)"; false; fi; \
-	} > $(OWN_DIR)/release-1.0.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/release-1.0.status
-	$(call own_result,release-1.0)
+	    $(MAKE) --no-print-directory $(basename $(RELEASE_DEF.$*)).odb RELEASE=$* && \
+	    if sha256sum --strict --check doc/release_$*.sha256; then \
+	        echo "PASS release $*: make rebuilds the routed DEF of release $* byte for byte ($$(cut -c1-12 doc/release_$*.sha256))"; \
+	    else echo "FAIL release $*: $(RELEASE_DEF.$*) differs from the sum in doc/release_$*.sha256"; false; fi; \
+	} > $(OWN_DIR)/release-$*.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/release-$*.status
+	$(call own_result,release-$*)
+
+# the older releases' layouts, which release 1.2 is compared with
+.PHONY: old-releases
+old-releases:
+	$(foreach release,$(OLD_RELEASES),$(MAKE) --no-print-directory $(basename $(RELEASE_DEF.$(release))).odb RELEASE=$(release) &&) true
 
 # DRC over the whole die. Sign-off's drc check reads 54 of the 270 windows a draw, chosen by its seed; the whole
 # sign-off run is the draw of seed 1. The seeds below were chosen from the windows that each seed draws (run r21)

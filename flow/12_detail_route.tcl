@@ -1,4 +1,4 @@
-set previous_stage 11_global_route
+set previous_stage [expr {$::env(FLOW_RELEASE) eq "1.0" ? "11_global_route" : "11_1_decap"}]
 source flow/open_corners.tcl
 source flow/settings/scan.tcl
 source flow/settings/cts.tcl

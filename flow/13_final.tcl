@@ -31,7 +31,10 @@ if {[llength $empty]} { error "[llength $empty] rows are not filled, first at y 
 
 write_db $flow_dir/13_final.odb
 write_def $flow_dir/13_final.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $flow_dir/13_final.v
+set spacers [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+}]]
+write_verilog -remove_cells [concat $tap_master $spacers] $flow_dir/13_final.v
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 source flow/report_timing.tcl

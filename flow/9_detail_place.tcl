@@ -1,4 +1,4 @@
-set previous_stage 8_scan_stitch
+set previous_stage [expr {$::env(FLOW_RELEASE) eq "1.0" ? "8_scan_stitch" : "8_1_spares"}]
 source flow/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl

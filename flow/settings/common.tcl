@@ -1,5 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
+set flow_release $::env(FLOW_RELEASE)
 set threads 8
 
 # libraries: the slow corner, lvt and slvt
