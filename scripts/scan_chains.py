@@ -236,6 +236,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--stitched", help="chain report of the stitching stage, whose lengths must match")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--spares", default=r"spare_(\d+)_flop_\d+$",
+                        help="spare flops, which stay off the chains with their scan enable on their cluster's low tie")
     args = parser.parse_args()
 
     try:
@@ -248,7 +250,15 @@ def main():
         chained = [name for flops, _ in results for name in flops]
         if len(chained) != len(set(chained)):
             raise ValueError("a flop lies on two chains")
-        missing = sorted(scan_flops - set(chained))
+        spares = set()
+        for name in scan_flops - set(chained):
+            match = re.match(args.spares, name)
+            if match:
+                enable = netlist.instances[name][1].get("SE")
+                if enable != [f"spare_{match.group(1)}_lo"]:
+                    raise ValueError(f"spare flop {name} has its scan enable on {enable}, not on its cluster's low tie")
+                spares.add(name)
+        missing = sorted(scan_flops - set(chained) - spares)
         if missing:
             raise ValueError(f"{len(missing)} scan flops lie on no chain, such as {', '.join(missing[:3])}")
 
@@ -265,7 +275,7 @@ def main():
         for index, (flops, inversions) in enumerate(results):
             out.write(f"{index} {len(flops)} {inversions % 2} {flops[0]} {flops[-1]}\n")
     lengths = " ".join(str(len(flops)) for flops, _ in results)
-    print(f"PASS scan chains: {len(chained)} flops on {args.chains} chains of {lengths}")
+    print(f"PASS scan chains: {len(chained)} flops on {args.chains} chains of {lengths}, {len(spares)} spare flops held off them")
 
 
 if __name__ == "__main__":
