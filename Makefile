@@ -278,7 +278,8 @@ pin-table:
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
-OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(OLD_RELEASES:%=release-%)
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2,$(RELEASE)),spares) \
+              $(OLD_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)
 OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_LAYOUT).v
@@ -388,6 +389,16 @@ own-lane-table:
 	        SS=$(OWN_DIR)/lanes_SS.txt FF=$(OWN_DIR)/lanes_FF.txt; \
 	} > $(OWN_DIR)/lane-table.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/lane-table.status
 	$(call own_result,lane-table)
+
+# spare clusters: their cells by type, ties, open outputs and flop clocks, the edge clusters, and the largest
+# distance from a standard cell to a cluster
+SPARE_DISTANCE_MAX := 25
+own-spares:
+	@mkdir -p $(OWN_DIR)
+	@status=0; CHECK_DEF=$(OWN_DEF) SPARE_DISTANCE_MAX=$(SPARE_DISTANCE_MAX) \
+	    openroad -no_init -exit scripts/spare_check.tcl > $(OWN_DIR)/spares.log 2>&1 || status=$$?; \
+	    echo $$status > $(OWN_DIR)/spares.status
+	$(call own_result,spares)
 
 # the routed DEFs of the older releases, rebuilt by make, against their recorded sums
 $(OLD_RELEASES:%=own-release-%): own-release-%:

@@ -55,7 +55,7 @@ foreach name $port_names {
     if {[[$register getMaster] getName] ne $wanted && ![[$register getMaster] isSequential]} {
         error "lane $name is driven by [$register getName], a [[$register getMaster] getName], not by a register"
     }
-    $port_buffer swapMaster [$db findMaster $lane_port_buffer]
+    $port_buffer swapMaster [$db findMaster [expr {$name eq $forward_port ? $forward_port_buffer : $lane_port_buffer}]]
     $register swapMaster [$db findMaster $wanted]
     lappend lane_sources $register
 
@@ -105,7 +105,7 @@ foreach name $port_names {
 }
 global_connect
 detailed_placement
-puts "lanes: [llength $port_names] port buffers $lane_port_buffer, sources [lsort -unique [lmap inst $lane_sources { [$inst getMaster] getName }]]"
+puts "lanes: [llength $port_names] port buffers $lane_port_buffer and $forward_port_buffer, sources [lsort -unique [lmap inst $lane_sources { [$inst getMaster] getName }]]"
 
 # one leaf buffer for the launch registers and the gate, placed among them
 set x 0

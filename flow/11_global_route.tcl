@@ -37,6 +37,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# From release 1.2 the hold buffers' slew is repaired too: two BUFx2 that hold repair put on SRAM write data
+# shared by four macros reached 0.338 ns at sign-off, over the 0.32 ns limit (run r23).
+if {$flow_release ne "1.0"} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/11_congestion.rpt
 check_placement

@@ -33,8 +33,20 @@ foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 
+# places in the rows, every um along every fourth row, which stand for the standard-cell area
+set step [expr {round($spare_sample * $dbu)}]
+set samples {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {(([$box yMin] - [$core yMin]) / $row_height) % 4} continue
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+        lappend samples [list $x [expr {[$box yMin] + $row_height / 2}]]
+    }
+}
+
 # a staggered grid, whose points stand one pitch apart in both directions on alternate sites, so that the
-# Manhattan circles of one pitch around them tile the core; every standard cell goes to its nearest point
+# Manhattan circles of one pitch around them tile the core; a point with enough rows around it gets a cluster at
+# the place in the rows nearest to it
 set pitch [expr {round($spare_pitch * $dbu)}]
 set points {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax] + $pitch / 2} {incr y $pitch} {
@@ -44,21 +56,50 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax] + $pitch / 2} 
     }
 }
 array set members {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
-    lassign [centre [$inst getBBox]] x y
-    lappend members([nearest $points $x $y]) [list $x $y]
+foreach sample $samples {
+    lappend members([nearest $points {*}$sample]) $sample
 }
-
-# a cluster for every point that cells go to, at the cell nearest the point
 set clusters {}
 foreach point $points {
-    if {![info exists members($point)]} continue
+    if {![info exists members($point)] || [llength $members($point)] < $spare_point_samples} continue
     lappend clusters [list grid {*}[nearest $members($point) {*}$point] clk_core]
 }
 
-# edge clusters beside the output launch, the register port and the stream FIFO
-foreach {edge ports clock anchor} $spare_edges {
+# rows that no cluster reaches, such as the channels between memories, get clusters of their own: each at the
+# place near the furthest row that brings the most of the rows left out within reach
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set grid_count [llength $clusters]
+set reach [expr {round($spare_reach * $dbu)}]
+set out {}
+foreach sample $samples {
+    set distance [manhattan $sample [nearest [lmap cluster $clusters { lrange $cluster 1 2 }] {*}$sample]]
+    if {$distance > $reach} { lappend out [list {*}$sample $distance] }
+}
+while {[llength $out]} {
+    set furthest [lindex [lsort -integer -decreasing -index 2 $out] 0]
+    set best {}
+    set best_count 0
+    foreach candidate $out {
+        if {[manhattan $candidate $furthest] > $reach} continue
+        set count 0
+        foreach sample $out {
+            if {[manhattan $candidate $sample] <= $reach} { incr count }
+        }
+        if {$count > $best_count} {
+            set best $candidate
+            set best_count $count
+        }
+    }
+    lappend clusters [list grid {*}[lrange $best 0 1] clk_core]
+    set out [lmap sample $out { expr {[manhattan $best $sample] <= $reach ? [continue] : $sample} }]
+}
+set added [expr {[llength $clusters] - $grid_count}]
+
+# edge clusters beside the output launch, the register port and the stream FIFO, inside the core from their pins
+set inset [expr {round($spare_edge_inset * $dbu)}]
+foreach {edge ports clock} $spare_edges {
     set pin_x 0
     set pin_y 0
     set count 0
@@ -69,22 +110,8 @@ foreach {edge ports clock anchor} $spare_edges {
         incr count
     }
     if {$count == 0} { error "no ports $ports for the $edge cluster" }
-    set pin_x [expr {$pin_x / $count}]
-    set pin_y [expr {$pin_y / $count}]
-    if {$anchor eq "pins"} {
-        set inset [expr {round($spare_edge_inset * $dbu)}]
-        set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $pin_x))}]
-        set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $pin_y))}]
-    } else {
-        set registers {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isSequential] && [regexp $anchor [$inst getName]]} {
-                lappend registers [centre [$inst getBBox]]
-            }
-        }
-        if {$registers eq ""} { error "no registers $anchor for the $edge cluster" }
-        lassign [nearest $registers $pin_x $pin_y] x y
-    }
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $pin_x / $count))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $pin_y / $count))}]
     lappend clusters [list $edge $x $y $clock]
 }
 
@@ -102,16 +129,16 @@ foreach cluster $clusters {
     set x [expr {[$core xMin] + ($x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
     set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
     set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
-    set y [expr {min([$core yMax] - 3 * $row_height, $y)}]
+    set y [expr {min([$core yMax] - 6 * $row_height, $y)}]
 
     set low [odb::dbNet_create $block ${label}_lo]
     set high [odb::dbNet_create $block ${label}_hi]
     set cells [list tielo $spare_tie_low 1 tiehi $spare_tie_high 1 {*}$spare_cells]
     set start_x $x
+    array unset kind_count
     foreach {cell master count} $cells {
         for {set index 0} {$index < $count} {incr index} {
-            set name [expr {$cell in {tielo tiehi} ? "${label}_$cell" : "${label}_${cell}_$index"}]
-            while {[$block findInst $name] ne "NULL"} { append name _ }
+            set name [expr {$cell in {tielo tiehi} ? "${label}_$cell" : "${label}_${cell}_[expr {[incr kind_count($cell)] - 1}]"}]
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             set cell_width [[$inst getMaster] getWidth]
             if {$x + $cell_width > $start_x + $width} {
@@ -156,8 +183,8 @@ set logic 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr logic }
 }
-set summary [format "spares: %d clusters, on a staggered grid of %.1f um and %d at edges, %d cells, %.2f %% of %d logic cells" \
-    [llength $clusters] $spare_pitch [expr {[llength $spare_edges] / 4}] \
+set summary [format "spares: %d clusters (%d on a staggered grid of %.1f um, %d where it left rows out of reach, %d at edges), %d cells, %.2f %% of %d logic cells" \
+    [llength $clusters] $grid_count $spare_pitch $added [expr {[llength $spare_edges] / 3}] \
     [llength $spares] [expr {100.0 * [llength $spares] / $logic}] $logic]
 set file [open $flow_dir/spares.txt w]
 puts $file $summary

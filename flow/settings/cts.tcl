@@ -20,12 +20,17 @@ set scan_branch_buffer BUFx2_ASAP7_75t_L
 # buffer sign-off read the SS window as 14.6 ps of setup and 3.4 ps of hold, about 6 ps late
 set forward_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
-# from release 1.2 the flow places the lane cells that the lane window ECO of release 1.1 chose (run r20): SDFHx4
-# SLVT launch registers, BUFx5 SLVT port buffers, and two SLVT buffers behind the ICGx1 LVT gate of clk_fwd
+set forward_port_buffer $lane_port_buffer
+
+# From release 1.2 the flow places the lane cells that the lane window ECO of release 1.1 chose (run r20): SDFHx4
+# SLVT launch registers, BUFx5 SLVT port buffers and two buffers behind the ICGx1 LVT gate of clk_fwd. With the
+# 1.1 cells the new layout put the lanes 1.5 ps late at SS (-9.6 to +12.5 ps), so the clk_fwd branch is slowed:
+# its second buffer is LVT and its port buffer BUFx4f SLVT, which centres the lanes (run r23).
 if {$flow_release ne "1.0"} {
     set lane_register SDFHx4_ASAP7_75t_SL
     set lane_port_buffer BUFx5_ASAP7_75t_SL
-    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
+    set forward_port_buffer BUFx4f_ASAP7_75t_SL
 }
 
 # memory clock pins, sinks of the clk_core tree like the register clock pins

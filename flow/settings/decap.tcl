@@ -17,5 +17,7 @@ set decap_bin 5.0
 set decap_bin_cells 2
 
 # share of the free row area under decap: every region gap is filled, then the gaps in the bins with the most
-# logic cells until this share is reached
-set decap_share 0.4
+# logic cells until this share is reached. Decap draws only on M1, below the routing layers, so the global route
+# is the same at any share (no overflow at 40 %, run r23); a decap cell leaks about 1/150 of an INVx1, so every
+# gap that a DECAPx1 fits takes decap.
+set decap_share 1.0

@@ -14,6 +14,9 @@ set layer_adjustments {
 set route_setup_margin 5
 set route_hold_margin 20
 
+# slew and capacitance margin of the repair after hold repair, in percent of the limits (release 1.2)
+set route_slew_margin 10
+
 # detailed route
 set route_seed 0
 

@@ -21,20 +21,24 @@ set spare_tie_high TIEHIx1_ASAP7_75t_L
 # inputs of the and-type gates go high and all others low, which parts the ties' fanout
 set spare_high_kinds {nand2 aoi21 aoi22 ao22}
 
-# staggered grid over the standard cells: a point every pitch in um on alternate sites, so that no cell is more
-# than one pitch (Manhattan) from a point; the cluster then stands at the cell nearest its point. The 3 um below the
-# 25 um target leave room for legalization and for clusters pulled off a macro.
-set spare_pitch 22.0
+# staggered grid over the rows: a point every pitch in um on alternate sites, so that no place is more than one
+# pitch (Manhattan) from a point; the cluster stands in the rows nearest its point. The 2 um below the 25 um
+# target leave room for the sampling and for legalization.
+set spare_pitch 23.0
+
+# the rows are sampled every this many um along every fourth row; a grid point needs this many samples nearest to
+# it for a cluster, and any sample further than the reach in um from every cluster gets one of its own
+set spare_sample 1.0
+set spare_point_samples 100
+set spare_reach 24.0
 
 # a cluster is laid out in rows of this width in um
 set spare_cluster_width 3.0
 
-# edge clusters: name, ports, clock of its flops, and where it stands. The output launch cluster stands this far
-# inside the core from the lanes' pins, since the tree stage moves the launch registers to the edge; the other two
-# stand at the register of their logic nearest to their pins.
+# edge clusters: name, ports and the clock of its flops; each stands this far inside the core from its pins
 set spare_edges {
-    east  {dac_*} clk_core pins
-    north {cfg_*} clk_cfg  {^u_cfg\.}
-    west  {seq_*} clk_seq  {^u_fifo\.u_write\.}
+    east  {dac_*} clk_core
+    north {cfg_*} clk_cfg
+    west  {seq_*} clk_seq
 }
 set spare_edge_inset 8.0
