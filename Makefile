@@ -416,6 +416,21 @@ $(OLD_RELEASES:%=own-release-%): own-release-%:
 old-releases:
 	$(foreach release,$(OLD_RELEASES),$(MAKE) --no-print-directory $(basename $(RELEASE_DEF.$(release))).odb RELEASE=$(release) &&) true
 
+# leakage and capacitance of the layout's decap from the kit's cell netlists in the circuit simulator, since the
+# Liberty files hold no decap cell and sign-off's power leaves them out
+DECAP_DIR := $(BUILD)/decap
+.PHONY: decap-cells
+decap-cells: $(FLOW_DIR)/$(LAYOUT).odb
+	@mkdir -p $(DECAP_DIR)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(FINAL_DEF) | awk '$$3 ~ /^DECAP/ { count[$$3]++ } END { for (master in count) print master, count[master] }' \
+	    | sort > $(DECAP_DIR)/counts.txt
+	@test -s $(DECAP_DIR)/counts.txt || { echo "no decap cells in $(FINAL_DEF)"; exit 1; }
+	for corner in TT SS; do \
+	    python3 scripts/decap_cells.py --work $(DECAP_DIR)/work --corner $$corner --counts $(DECAP_DIR)/counts.txt \
+	        --csv $(DECAP_DIR)/cells_$$corner.csv > $(DECAP_DIR)/$$corner.txt || { cat $(DECAP_DIR)/$$corner.txt; exit 1; }; \
+	    cat $(DECAP_DIR)/$$corner.txt; \
+	done
+
 # DRC over the whole die. Sign-off's drc check reads 54 of the 270 windows a draw, chosen by its seed; the whole
 # sign-off run is the draw of seed 1. The seeds below were chosen from the windows that each seed draws (run r21)
 # so that each full draw adds windows. The flow's deck then runs on every window that none of them read.
