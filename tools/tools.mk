@@ -22,6 +22,7 @@ PNR_CHECKS.11_1_decap := clocked placement power_grid
 PNR_CHECKS.12_detail_route := clocked routed route_violations
 PNR_CHECKS.13_final := clocked placement power_grid routed route_violations antennas
 PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
+PNR_CHECKS.metal_trial := $(PNR_CHECKS.13_final)
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -44,6 +45,14 @@ $(FLOW_DIR)/lane_eco.odb: $(FLOW_DIR)/lane_eco.sha
 	@printf 'check_run {%s}\nsource eco/lane_window.tcl\n' "$(PNR_CHECKS.lane_eco)" > $(FLOW_DIR)/lane_eco.run.tcl
 	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/lane_eco.log $(FLOW_DIR)/lane_eco.run.tcl > /dev/null \
 	    || { tail -25 $(FLOW_DIR)/logs/lane_eco.log; exit 1; }
+
+# the metal-only trial on the routed layout of release 1.2
+$(FLOW_DIR)/metal_trial.odb: $(FLOW_DIR)/metal_trial.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage metal_trial"
+	@printf 'check_run {%s}\nsource eco/metal_trial.tcl\n' "$(PNR_CHECKS.metal_trial)" > $(FLOW_DIR)/metal_trial.run.tcl
+	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/metal_trial.log $(FLOW_DIR)/metal_trial.run.tcl > /dev/null \
+	    || { tail -25 $(FLOW_DIR)/logs/metal_trial.log; exit 1; }
 
 # equivalence of the stitched netlist with the RTL, scan held off and scan_out taken off both sides
 equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
