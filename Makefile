@@ -97,6 +97,10 @@ export ECO_SPEF_DIR
 # the lane window ECO of release 1.1 on the routed layout of release 1.0
 inputs.lane_eco := $(FLOW_DIR)/13_final.odb eco/lane_window.tcl eco/settings.tcl flow/settings/floorplan.tcl \
                    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl $(CORNER_COMMON)
+# the metal-only trial on the routed layout of release 1.2
+inputs.metal_trial := $(FLOW_DIR)/13_final.odb eco/metal_trial.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
+                      flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
+                      flow/settings/spares.tcl $(CORNER_COMMON)
 inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
                  flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
                  flow/settings/eco.tcl $(CORNER_COMMON) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
@@ -140,7 +144,7 @@ $(BUILD)/$(TOP)_placed.png: $(FLOW_DIR)/9_detail_place.odb scripts/layout_pictur
 $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
 	$(stamp)
 
-$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha: $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
+$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/metal_trial.sha: $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
 	$(stamp)
 
 define stamp
@@ -153,12 +157,27 @@ endef
 CELL_GDS := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
 gds: $(FINAL_GDS)
 
+MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) \
+    $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VT_FLAVOURS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
+        $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)) \
+    $(addprefix --gds ,$(CELL_GDS)) --allow-empty '^fake' --out $(2)
+
 $(FINAL_GDS): $(FLOW_DIR)/$(LAYOUT).odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) \
-	    $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(VT_FLAVOURS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
-	        $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)) \
-	    $(addprefix --gds ,$(CELL_GDS)) --allow-empty '^fake' --out $@ > $(FLOW_DIR)/logs/gds.log
+	$(call MERGE_GDS,$(FINAL_DEF),$@) > $(FLOW_DIR)/logs/gds.log
 	@cat $(FLOW_DIR)/logs/gds.log
+
+# metal-only trial on the spares of release 1.2, not released: judged against the routed layout it starts from
+# by sign-off's frozen check with base layers kept
+METAL_TRIAL_CHECKS ?= frozen
+METAL_TRIAL_SIGNOFF := $(BUILD)/signoff/$(TOP)_metal_trial
+.PHONY: metal-trial
+metal-trial: $(FLOW_DIR)/metal_trial.gds
+	signoff run signoff/$(TOP)_metal_trial.toml -D flow=$(FLOW_DIR) --only $(METAL_TRIAL_CHECKS) \
+	    --out $(METAL_TRIAL_SIGNOFF) -j $(SIGNOFF_CORES)
+
+$(FLOW_DIR)/metal_trial.gds: $(FLOW_DIR)/metal_trial.odb scripts/merge_gds.py
+	$(call MERGE_GDS,$(FLOW_DIR)/metal_trial.def,$@) > $(FLOW_DIR)/logs/metal_trial_gds.log
+	@cat $(FLOW_DIR)/logs/metal_trial_gds.log
 
 routed-picture: $(BUILD)/$(TOP)_routed.png
 

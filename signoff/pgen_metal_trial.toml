@@ -1,0 +1,86 @@
+# Metal-only trial on the routed layout of release 1.2 (eco/metal_trial.tcl): a pair of spare inverters goes into
+# one net beside their cluster. The same locked limits; modes, ports, memories, scan and crossings as in
+# signoff/pgen.toml, which signs off release 1.0.
+include = "signoff/pgen.limits.toml"
+design = "design.json"
+patience = 3
+
+# the release 1.2 flow folder, which holds both the start layout and the trial
+[vars]
+flow = "build/flow-1.2"
+
+[files]
+synth = "build/synth/pgen.v"
+def = "$flow/metal_trial.def"
+gds = "$flow/metal_trial.gds"
+
+# Only metal may change: every cell, fill and decap included, keeps its master, place and orientation, and the
+# logic differs from release 1.2 by one inverter pair. The trial records its net, cells and slack in
+# metal_trial.changes.
+[frozen]
+start = "$flow/13_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "base_layers"]
+reason = "a later logic fix must be made in the metal masks alone, with spare cells that release 1.2 already holds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks_func.sdc", "constraints/electrical.sdc", "constraints/interfaces_func.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clocks_shift.sdc", "constraints/electrical.sdc", "constraints/interfaces_shift.sdc", "constraints/crossings.sdc"]
+
+# scan ports in the functional mode, where the chains are not used: 30% of the chain clock's period, as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# memories; the kit ships no model of the tap SRAM and a register-file model with other ports
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_seq_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each raw reset enters a two-flop synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_write.write_stop", "u_fifo.u_read.read_gray", "u_fifo.u_read.read_stop"]
+reason = "FIFO Gray pointers and flush handshake levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.cfg_req_level", "u_regs.core_ack_level"]
+reason = "register port four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.held_*", "u_regs.core_rdata"]
+reason = "register port access and read data, held stable while the synchronized request or acknowledge qualifies them"
+
+[power]
+workload = "test=workload"
