@@ -201,3 +201,26 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        any value (run r16): the register file model reads x after a cycle
        without a read, and the read side never uses that data. No test at the
        ports can tell the two apart.
+   * - Mutant 1 of the default draw: bit 1 of ``u_queue.released_earlier``
+       set by the core reset. With the same RTL and testbench, sign-off read
+       it as survived (runs r18, r22, r23), set aside (run r17) and equivalent
+       (run r20 and the ``--release`` run of r19), so the default draw reads
+       93.3% or 96.7%.
+     - The flag is set only while the core reset holds every queue entry
+       invalid, and takes ``released_before`` at the first edge after the
+       reset, so no output can change and no test can catch it. Sign-off's
+       proof of that took 17.6 to 17.8 s of solver time where it finished,
+       against a limit of 20 s of CPU time for each proof, so the load of the
+       machine decides the verdict (mutant logs of runs r18 and r20, read in
+       run r23). Where it was proved, sign-off drew mutant 31 in its place,
+       and the 29 of 30 of runs r19 and r20 counts that mutant: no run has
+       caught mutant 1. The time limit belongs to the sign-off command, and
+       the proof from reset of run r16 (``make mutant-proofs``) covers the
+       mutant.
+   * - A run that ends without a reference model.
+     - ``finish_run`` prints BENCH FAIL and calls ``$finish``, but the
+       simulator finishes the time step and then reads the missing model, and
+       aborts on a null reference (mutant runs 13, 16 and 95 of run r20). The
+       verdict line is printed first, so such a run still fails as it
+       should; the abort is left in the bench as it stands.
+

@@ -5,17 +5,19 @@ Ylivieska-PGEN is delivered as one hard block, ``pgen``, placed twice on the
 tester ASIC (one copy per RF port) from the same GDS. This note gives what the
 chip level needs from it and what it must give it. Port functions and budgets
 are in the Ylivieska-PGEN interface document. Every figure names the run that
-produced it. Release 1.1 is the layout of the lane window ECO (runs r20 and
-r22) on the routed layout of release 1.0, which is the same routed DEF in runs
-r11 to r19; figures that the ECO did not move are still those of release 1.0.
+produced it. Release 1.2 is a new layout of the same netlist on the outline,
+pins and floorplan of releases 1.0 and 1.1, with spare cells and decap (run
+r23). Its ports, pin shapes and pin order are those of release 1.1, so it
+drops into the same place.
 
 Views
 -----
 
 ``make views`` writes the hand-off set into ``build/views/`` from the routed
-layout of release 1.1 and checks it (``RELEASE=1.0`` for that of release 1.0).
-``make readback`` then times the views under a top with two copies (runs r15
-for release 1.0, r20 for release 1.1).
+layout of release 1.2 and checks it (``RELEASE=1.0`` or ``1.1`` for the older
+layouts). ``make readback`` then times the views under a top with two copies
+(runs r15 for release 1.0, r20 for release 1.1, r23 for release 1.2), within
+0.5 ps of flat timing once the known terms are counted.
 
 ===========================  ======================================================
 file                         content
@@ -30,7 +32,8 @@ file                         content
                              constraints without driving cells
 ``pgen_CORNER_reference.txt``  clock arrival at the register that each clock's
                              port budgets count from, early and late
-``pgen.v``                   final netlist
+``pgen.v``                   final netlist, spare cells included, without
+                             taps, fill and decap
 ``pgen_SS.spef``, TT, FF     parasitics of the routed block
 ``pgen_func.sdc``,           constraints of the two modes, written resolved: they
 ``pgen_shift.sdc``           source no file and call no procedure outside the set
@@ -85,25 +88,27 @@ Lanes and clk_fwd
 -----------------
 
 The specification's window is 35 ps either side of the rising edge of
-``clk_fwd`` at the block's pins, at SS and FF. Release 1.1 holds every lane
+``clk_fwd`` at the block's pins, at SS and FF. Release 1.2 holds every lane
 and the marker within 12 ps of that edge: the lane table (document Lane
-timing at the pins) gives each lane's offset, -11.7 to +11.4 ps at SS and
--7.9 to +8.3 ps at FF (runs r20, r22). Release 1.0 read -15.9 to +17.4 ps at
-SS (run r19). The lanes leave from SDFHx4 SLVT launch registers on one clock
-leaf, each through a BUFx5 SLVT port buffer; ``clk_fwd`` leaves the same leaf
-through an ICGx1, two BUFx2 SLVT and a BUFx5 SLVT port buffer.
+timing at the pins) gives each lane's offset, -11.3 to +11.1 ps at SS and
+-5.1 to +9.9 ps at FF (run r23). Release 1.1 read -11.7 to +11.4 ps at SS
+(runs r20, r22) and release 1.0 -15.9 to +17.4 ps (run r19). The lanes leave
+from SDFHx4 SLVT launch registers on one clock leaf, each through a BUFx5
+SLVT port buffer; ``clk_fwd`` leaves the same leaf through an ICGx1, a BUFx2
+SLVT, a BUFx2 LVT and a BUFx4f SLVT port buffer.
 
 The window must be taken from the lane table, or from flat timing of
 ``pgen.v`` with its SPEF. The timing model cannot see the clock path that a
-lane shares with ``clk_fwd`` inside the block (28.9 ps at SS, 16.0 ps at FF),
+lane shares with ``clk_fwd`` inside the block (27.7 ps at SS, 16.3 ps at FF),
 so a chip that times the lanes against ``clk_fwd`` from the models with 5%
-derates reads offsets up to 40.9 ps at SS and 24.4 ps at FF (run r20).
+derates reads offsets up to 39.3 ps at SS and 26.4 ps at FF (run r23).
 
 From the east pins to the PHY, the chip must route the 29 lanes and
 ``clk_fwd`` as one matched bus: same layer, same length within the chip's own
 skew budget, and no buffer on one that the others lack. What the chip adds
-between lanes comes out of the 23.3 ps that release 1.1 leaves inside the
-window at SS (26.7 ps at FF); release 1.0 left 17.6 ps.
+between lanes comes out of the 23.7 ps that release 1.2 leaves inside the
+window at SS (25.1 ps at FF); release 1.1 left 23.3 ps and release 1.0
+17.6 ps.
 
 Clocks and resets
 -----------------
@@ -115,16 +120,17 @@ copy:
 =======  ==========================  ===================================
 corner   mean register arrival       run
 =======  ==========================  ===================================
-SS       190.0 ps (at most 214.7)    r13, r20 (mean), r11, r20 (most)
-TT       140.6 ps                    r13, r20
-FF       113.6 ps                    r13, r20
+SS       181.2 ps (at most 227.7)    r23
+TT       137.3 ps                    r23
+FF       112.6 ps                    r23
 =======  ==========================  ===================================
 
-The skew inside the block is 21.4 ps at SS (runs r11, r20). The block's port
+The skew inside the block is 21.1 ps at SS (run r23). The block's port
 budgets count from the mean arrival, and ``pgen_CORNER_reference.txt`` gives
 the register that each clock's budgets count from. ``clk_seq`` (800 MHz) and
 ``clk_cfg`` (200 MHz) are asynchronous to ``clk_core`` and to each other,
-with mean arrivals of 82.4 ps and 106.2 ps at SS (runs r13, r20).
+with mean arrivals of 63.2 ps and 70.3 ps at SS (run r23). The spare flops
+are sinks of these trees too.
 
 Each reset is asynchronous at the pin and synchronized inside. At power-up
 all three are asserted together. Hold ``rst_core_n`` and ``rst_seq_n`` low for
@@ -146,6 +152,59 @@ run's power of 49.9 mW at TT, is 1.70% of the supply (runs r13, r20). The limit 
 2.5%, so the chip grid down to the block's straps may drop at most 0.80%.
 Both figures are estimates, because the SRAMs' power is the stated figure.
 
+Decap
+-----
+
+Release 1.2 fills 90.8% of its free row area with the kit's decap cells
+(38,128 cells, 7,031 um2, 30.6% of the core), first in the rows near the top
+of the clk_core tree, the output launch and the voices, and plain fill takes
+the gaps that no decap cell fits (run r23). They add about 111 pF between
+``VDD`` and ``VSS`` at TT and 97 pF at SS, and leak about 0.5 uW, from the
+kit's cell netlists (``make decap-cells``). The Liberty views and the power
+figure hold no decap, since the kit's Liberty files have no decap cell. Decap
+cells have only supply pins, so the netlist ``pgen.v`` leaves them out with
+the taps and fill; the DEF and GDS hold them.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.2 carries 38 clusters of 19 spare cells each (722 cells, run r23),
+described in the specification (section Spare cells): inverters, buffers,
+NAND2, NOR2, AOI and OAI gates, XOR2, an AO22 for a mux, two SDFHx1 scan
+flops and a TIELO and TIEHI that tie every input. They are named
+``spare_NN_KIND_I`` (such as ``spare_10_inv_0``), their ties
+``spare_NN_tielo`` and ``spare_NN_tiehi`` on nets ``spare_NN_lo`` and
+``spare_NN_hi``, and their outputs are open. No standard cell lies more than
+22.0 um from a cluster (``make own-spares``). The flops of the grid clusters
+and of cluster 35 at the output launch hang on the clk_core tree, those of
+cluster 36 at the register port on clk_cfg, and those of cluster 37 at the
+stream FIFO on clk_seq.
+
+A logic fix in metal alone, on a copy of the release 1.2 routed database:
+
+#. Choose the spares of the cluster nearest the logic, with the function and
+   clock domain the fix needs, and check that they are free (input on the
+   cluster's tie, output open).
+#. Start an incremental global route, take the spares' inputs off their
+   ties, and connect them, their outputs and the loads of the fix to the
+   nets. A flop in another domain than its tree has its clock pin moved to
+   the nearest leaf net of the right tree, and it joins that domain's scan
+   chain between two neighbouring flops (its SE on ``scan_en``).
+#. Destroy the wires of every net whose pins changed, the tie nets included,
+   end the incremental global route and run the detailed router on the
+   database. No cell may be added, moved, resized or removed: fill and decap
+   stay as they are.
+#. Extract, time both modes at SS and FF, write the DEF and GDS, and judge
+   the result with sign-off's frozen check against the release 1.2 routed
+   DEF, keeping ports, pins, pin order, outline and base layers (and logic
+   where the fix is an inverter pair or a buffer), then with the whole
+   sign-off of the changed function.
+
+``eco/metal_trial.tcl`` (``make metal-trial``) scripts these steps for an
+inverter pair on a net with slack to spare. Its result on release 1.2 passed
+the frozen check with base layers and logic kept: no cell changed, five nets
+rerouted (run r24). It is a trial, not a release.
+
 Routing over the block
 ----------------------
 
@@ -158,12 +217,12 @@ Test
 
 Eight scan chains are stitched by location: chains 0 to 5 on ``clk_core``
 (1,615 or 1,616 flops each), chain 6 on ``clk_seq`` (106 flops) and chain 7
-on ``clk_cfg`` (87 flops), checked by the scan shift simulation of runs r11
-and r20.
+on ``clk_cfg`` (87 flops), checked by the scan shift simulation of runs r11,
+r20 and r23. The 76 spare flops are on no chain.
 Shift runs at 100 MHz on all three clocks with ``scan_en`` high, with an
 input and output delay of 3.0 ns on every port. Each flop of ASAP7's scan type
 has only an inverting output, so a chain inverts once per stage. The chain
-order is written to ``build/flow/scan_chains.txt`` by the flow.
+order is written to ``scan_chains.txt`` in the release's flow folder.
 
 ``scan_en`` is held constant in both modes, so its change between shift and
 capture is not timed by the block's constraints. The tester must settle it

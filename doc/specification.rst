@@ -353,12 +353,16 @@ clk_core enters at the middle of the north edge and is built as one balanced
 tree over every register and SRAM clock pin (skew at most 80 ps, insertion
 delay at most 350 ps at SS). The 29 launch registers and the clk_fwd clock gate
 hang on one leaf branch. clk_fwd leaves through an ICG cell whose enable is the
-register ``CTRL.FWD_EN``, followed by two BUFx2 SLVT cells, so that its delay
-from the leaf tracks the launch registers' clock-to-Q; every lane and clk_fwd
-then leaves through the same output buffer type (BUFx5 SLVT), placed in front
-of its pin. The launch registers are SDFHx4 SLVT. Release 1.0 had SDFHx1 LVT
-launch registers, BUFx4f LVT port buffers and three BUFx2 LVT behind the
-gate; release 1.1 changed them by an ECO on that layout.
+register ``CTRL.FWD_EN``, followed by a BUFx2 SLVT and a BUFx2 LVT, so that
+its delay from the leaf tracks the launch registers' clock-to-Q. Every lane
+leaves through a BUFx5 SLVT port buffer and clk_fwd through a BUFx4f SLVT,
+each placed in front of its pin. The launch registers are SDFHx4 SLVT.
+Release 1.0 had SDFHx1 LVT launch registers, BUFx4f LVT port buffers and three
+BUFx2 LVT behind the gate. Release 1.1 changed them by an ECO on that layout,
+to two BUFx2 SLVT and BUFx5 SLVT for clk_fwd as for the lanes. Release 1.2
+places the cells of 1.1 in the flow, and its second clk_fwd buffer and port
+buffer are slower by about 1.5 ps, which the new layout needed to centre the
+lanes (run r23).
 
 Budgets
 -------
@@ -413,3 +417,116 @@ location after the first global placement: 6 chains on clk_core, 1 on
 clk_seq, 1 on clk_cfg. No chain mixes domains or ends on a synchronizer's
 first stage. ``scan_en`` is 0 in the functional mode and 1 in shift. Clock gates
 take ``scan_en`` as their test enable.
+
+Spare cells
+-----------
+
+The block carries clusters of spare cells so that a logic fix can be made in
+the metal layers alone. Every cluster holds the same 19 cells:
+
+===================  =====  ==============================================
+cell                 count  use
+===================  =====  ==============================================
+INVx2                2      inversion, an inverter pair on a net
+INVx4                1      a stronger inversion or a select inverter
+BUFx2, BUFx4f        1, 1   buffering, a delay on a hold path
+NAND2x1, NOR2x1      2, 2   any two-input function with the inverters
+AOI21x1, OAI21x1     1, 1   and-or and or-and terms in one stage
+AOI22x1, OAI22x1     1, 1   two-term functions
+XOR2x1               1      parity, comparison, a conditional inversion
+AO22x1               1      a 2:1 mux with an inverter on the select
+SDFHx1               2      scan flops of the block's own type
+TIELOx1, TIEHIx1     1, 1   the ties of the cluster's inputs
+===================  =====  ==============================================
+
+All are LVT, like 95% of the block's cells, because a metal-only fix
+cannot change a cell's threshold voltage, and LVT meets the clk_core period
+on short local paths at a fraction of SLVT's leakage. Drives of x1 to x4 suit
+a fix inside one region: the x1 gates drive a few local loads, and the x2 and
+x4 inverters and buffers drive a longer net or restore a slope. SDFHx1 is the
+type of 9,291 of the block's 9,886 registers. A cluster takes 8.9 um of row,
+about 2.4 um2.
+
+Clusters are placed after the stitched global placement, before detailed
+placement, on a staggered grid of 23 um whose points stand on alternate
+sites, so that the Manhattan circles of 23 um around them cover the rows.
+Each point with rows around it gets a cluster in the rows nearest to it, and
+rows that no cluster then reaches within 24 um, in the channels between the
+SRAMs and along the die's edges, get clusters of their own. Three more stand
+8 um inside the core from the pins of the output launch (east), the register
+port (north) and the stream FIFO (west). Release 1.2 has 38 clusters (28 on
+the grid, 7 for rows out of reach, 3 at the edges) and 722 cells, 1.1% of its
+standard cells, and no standard cell lies more than 22.0 um from a cluster
+(limit 25 um, run r23).
+
+Every input is tied through its cluster's tie cells, never to a rail: the
+inputs of NAND2, AOI21, AOI22 and AO22 to the TIEHI, all others to the
+TIELO (24 pins on the TIELO, 15 on the TIEHI). Outputs are left open. The
+gates and ties, and the tie nets, are marked don't-touch, so that repair and
+the tree builder neither use nor remove them.
+
+The spare flops' clock pins hang on the clock tree of their cluster's
+domain: the flops of the grid clusters and of the east cluster on clk_core,
+those of the north cluster on clk_cfg and those of the west cluster on
+clk_seq. The tree builder balances them with the other sinks, so a spare flop
+is clocked as it stands and its clock needs no rewiring. The flops are not
+don't-touch, because the tree builder must connect their clock pins. They are
+not in scan chains: D, SI and SE are tied low, so they capture 0 in both
+modes, and the scan check confirms that each one stays off the chains with
+its scan enable on its cluster's low tie.
+
+A metal-only fix clocks a spare flop as follows:
+
+* clk_core: a flop of the grid cluster nearest the logic, as it stands.
+* clk_cfg: a flop of the north cluster, as it stands; elsewhere, the flop's
+  clock pin is taken off its clk_core leaf and joined to the nearest leaf net
+  of the clk_cfg tree, which serves the register port's logic.
+* clk_seq: a flop of the west cluster, as it stands; elsewhere, likewise to
+  the nearest clk_seq leaf, which serves the FIFO's write side.
+
+Moving a clock pin between trees adds or takes one sink pin (about 0.5 fF)
+from a leaf and must be timed with the fix. A fixed flop joins the scan chain
+of its domain in metal as well: its SE goes to the nearest ``scan_en`` net,
+and it is inserted between two neighbouring flops of that chain (their QN to
+its SI, its QN to the next SI), so the chain gains one stage and one
+inversion. The integration notes give the procedure, and run r24 records a
+scripted trial.
+
+Decap
+-----
+
+Decap cells fill the free row area before detailed routing, since decap put
+in after routing can break spacing to the wires. The flow places DECAPx10,
+x6, x4, x2 and x1 LVT after the last placement change (the repair on the
+global routes), the largest that fits first, from the west end of each gap.
+Gaps are taken in order of need: the rows near the top of the clk_core tree
+(the root and the buffers of its first three levels), near the output launch
+(its registers and the port buffers of the lanes and clk_fwd), near the voices
+and the summation (their registers), and then the rest. The final stage fills
+what is left with plain fill.
+
+Decap draws only on M1, below the signal layers (M2 to M7), so it takes no
+routing resource, and the global route showed no overflow with it. A decap
+cell leaks about 1/150 of an INVx1, so every gap that a DECAPx1 fits takes
+decap:
+
+=================================  ===========================
+item                               release 1.2 (run r23)
+=================================  ===========================
+decap cells                        38,128
+decap area                         7,031 um2
+share of the free row area         90.8% (of 7,746 um2)
+share of the core                  30.6%
+near the clock tree's top          4,664 cells, 656 um2
+near the output launch             1,088 cells, 185 um2
+near the voices and summation      7,502 cells, 1,162 um2
+elsewhere                          24,874 cells, 5,027 um2
+capacitance, TT and SS             111 pF, 97 pF
+leakage, TT and SS                 0.46 uW, 0.54 uW
+=================================  ===========================
+
+The capacitance and leakage come from the kit's cell netlists in the circuit
+simulator (``make decap-cells``), because the Liberty files hold no decap
+cell. The same method reads 0.56 to 0.84 of the Liberty leakage of an INVx1,
+so the leakage may be up to twice the figure; either way it is below a
+thousandth of a percent of the block's power.

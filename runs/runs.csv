@@ -21,3 +21,5 @@ r19,2026-12-22,817e804,release,+0.0277,0,+0.0111,0,0,9582,66301,clean-checkout m
 r20,2026-12-22,13c7aea,lane window ECO,+0.0277,0,+0.0139,0,0,9584,66300,ECO on the 1.0 routed layout: lanes -11.7 to +11.4 ps at SS (were -15.9 to +17.4); three attempts; SIGNOFF PASS of pgen_eco with frozen table
 r21,2026-12-22,9136f2f,DRC draws,,,,,0,,,release 1.1 layout: 11 sign-off drc draws read 189 of 270 windows with 0 violations; the flow's deck on the other 81 finds only stock rules
 r22,2026-12-22,afa68f9,release,+0.0277,0,+0.0139,0,0,9584,66300,release 1.1: clean-checkout make signoff builds both layouts; SIGNOFF PASS of pgen_eco; own checks pass; 1.0 DEF rebuilt byte for byte
+r23,2026-12-23,5ccb920,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: 38 spare clusters (722 cells) and decap on 90.8% of the free rows; lanes -11.3 to +11.1 ps at SS; first run failed slew and frozen logic; SIGNOFF PASS of pgen_spares with --record
+r24,2026-12-23,5ccb920,metal-only trial,,,,0,0,9668,66753,inverter pair of spare cluster 10 on a net with 340 ps of setup slack; frozen check with base layers and logic kept passes (0 cells changed; 5 nets rerouted); not released

@@ -41,3 +41,24 @@ pgen_eco,setup_slack_ns,0.015565
 pgen_eco,synth_cells,56960
 pgen_eco,timed_endpoints,40848
 pgen_eco,wire_length_um,429816
+pgen_spares,bench_cycles,38529
+pgen_spares,bench_drift_issued_events,2905
+pgen_spares,bench_drift_late_events,586
+pgen_spares,bench_events_per_kcycle,250
+pgen_spares,bench_late_events,0
+pgen_spares,bench_traffic_from_ns,12917
+pgen_spares,bench_traffic_to_ns,34196
+pgen_spares,cell_area_um2,9668.11
+pgen_spares,core_area_um2,22993.4
+pgen_spares,die_area_um2,24328
+pgen_spares,excepted_endpoints,474
+pgen_spares,exceptions,14
+pgen_spares,hold_slack_ns,0.015764
+pgen_spares,max_delays_ns,0.8888
+pgen_spares,multicycles,-1
+pgen_spares,period_ns,0.8888
+pgen_spares,power_mw,50.1539
+pgen_spares,setup_slack_ns,0.01584
+pgen_spares,synth_cells,56960
+pgen_spares,timed_endpoints,40848
+pgen_spares,wire_length_um,430602
