@@ -419,6 +419,14 @@ own-spares:
 	    echo $$status > $(OWN_DIR)/spares.status
 	$(call own_result,spares)
 
+# map of the spare clusters over the routed layout, each with the outline of its reach
+.PHONY: spare-map
+spare-map: $(BUILD)/$(TOP)_spares.png
+
+$(BUILD)/$(TOP)_spares.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(FINAL_DEF) $(addprefix --lef ,$(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)) \
+	    --reach $(SPARE_DISTANCE_MAX) --output $@
+
 # the routed DEFs of the older releases, rebuilt by make, against their recorded sums
 $(OLD_RELEASES:%=own-release-%): own-release-%:
 	@mkdir -p $(OWN_DIR)

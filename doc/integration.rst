@@ -148,8 +148,9 @@ straps of one net) with M8 straps below at the same pitch. The pin table
 (document Pin table) gives their positions. Signals use M1 to M7 only.
 
 The block's own static drop, fed over all its M9 straps at the ``workload``
-run's power of 49.9 mW at TT, is 1.70% of the supply (runs r13, r20). The limit is
-2.5%, so the chip grid down to the block's straps may drop at most 0.80%.
+run's power of 50.2 mW at TT, is 1.69% of the supply on ``VDD`` and 1.12% on
+``VSS`` (run r23). The limit is 2.5%, so the chip grid down to the block's
+straps may drop at most 0.81%.
 Both figures are estimates, because the SRAMs' power is the stated figure.
 
 Decap

@@ -459,6 +459,13 @@ the grid, 7 for rows out of reach, 3 at the edges) and 722 cells, 1.1% of its
 standard cells, and no standard cell lies more than 22.0 um from a cluster
 (limit 25 um, run r23).
 
+.. image:: pgen_spares.png
+   :width: 360
+
+The map (``make spare-map``, from the layout of run r23) shows the clusters in
+red with the outline of their 25 um reach, cells in grey, decap in blue and
+the SRAMs in green.
+
 Every input is tied through its cluster's tie cells, never to a rail: the
 inputs of NAND2, AOI21, AOI22 and AO22 to the TIEHI, all others to the
 TIELO (24 pins on the TIELO, 15 on the TIEHI). Outputs are left open. The
