@@ -29,12 +29,15 @@ verdict() {
 }
 
 step "sign-off of the sources and the bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
-step "release 1.1 sign-off configuration reads" signoff validate signoff/pgen_eco.toml
+for config in pgen_eco pgen_spares pgen_metal_trial; do
+    step "sign-off configuration $config reads" signoff validate signoff/$config.toml
+done
 step "stream FIFO flush unit test" make unit-fifo-flush
 step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
+step "spare clusters of the placed design" make own-spares OWN_DEF=build/flow-1.2/9_detail_place.def
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"
