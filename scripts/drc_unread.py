@@ -113,9 +113,13 @@ def markers(report, inner):
 
     inside, halo = {}, 0
     for item in database.each_item():
-        # the deck files one rule under a blank name; its description then starts with the rule's name
+        # the deck files one rule under a blank name, whose description then starts with the rule's name, and
+        # another under its name given twice and run together with its description
         category = database.category_by_id(item.category_id())
-        rule = category.name().strip() or category.description.split(" : ")[0].strip()
+        rule = (category.name().strip() or category.description).split(" : ")[0].strip()
+        half = len(rule) // 2
+        if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+            rule = rule[:half]
         box = kdb.DBox()
         for value in item.each_value():
             for test, shape in ((value.is_polygon, value.polygon), (value.is_box, value.box), (value.is_edge, value.edge),
