@@ -23,3 +23,5 @@ r21,2026-12-22,9136f2f,DRC draws,,,,,0,,,release 1.1 layout: 11 sign-off drc dra
 r22,2026-12-22,afa68f9,release,+0.0277,0,+0.0139,0,0,9584,66300,release 1.1: clean-checkout make signoff builds both layouts; SIGNOFF PASS of pgen_eco; own checks pass; 1.0 DEF rebuilt byte for byte
 r23,2026-12-23,5ccb920,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: 38 spare clusters (722 cells) and decap on 90.8% of the free rows; lanes -11.3 to +11.1 ps at SS; first run failed slew and frozen logic; SIGNOFF PASS of pgen_spares with --record
 r24,2026-12-23,5ccb920,metal-only trial,,,,0,0,9668,66753,inverter pair of spare cluster 10 on a net with 340 ps of setup slack; frozen check with base layers and logic kept passes (0 cells changed; 5 nets rerouted); not released
+r25,2026-12-23,00cbe0f,DRC draws,,,,,0,,,release 1.2 layout: 11 sign-off drc draws read 190 of 270 windows with 0 violations; the flow's deck on the other 80 passes once the window check reads the tie cells' LIG.LISD.S.7 by its name
+r26,2026-12-23,00cbe0f,release,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: clean-checkout make signoff builds all three layouts; SIGNOFF PASS of pgen_spares and --release; own checks pass; 1.0 and 1.1 DEFs rebuilt byte for byte
