@@ -46,5 +46,6 @@ The lane table in ``doc/`` is the one this run regenerated. Not run here: the
 ECO stage, which the layout does not need, and the DRC draws with other seeds
 (r14).
 
-Correction from run r23: mutant 1 was not caught in any run. Where the figure was 29 of 30, sign-off had
-proved mutant 1 equivalent and drawn mutant 31 in its place, which was caught; the design review gives the cause.
+Correction from run r23: mutant 1 was not caught in any run. Where the figure
+was 29 of 30, sign-off had proved mutant 1 equivalent and drawn mutant 31 in
+its place, which was caught; the design review gives the cause.

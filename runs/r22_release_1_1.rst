@@ -46,5 +46,6 @@ r16), control 95%.
 Not run here: the DRC draws with other seeds (r21) and the read-back, which
 ran on the same layout in r20.
 
-Correction from run r23: mutant 1 was not caught in any run. Where the figure was 29 of 30, sign-off had
-proved mutant 1 equivalent and drawn mutant 31 in its place, which was caught; the design review gives the cause.
+Correction from run r23: mutant 1 was not caught in any run. Where the figure
+was 29 of 30, sign-off had proved mutant 1 equivalent and drawn mutant 31 in
+its place, which was caught; the design review gives the cause.
