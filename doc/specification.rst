@@ -530,10 +530,14 @@ near the voices and summation      7,502 cells, 1,162 um2
 elsewhere                          24,874 cells, 5,027 um2
 capacitance, TT and SS             111 pF, 97 pF
 leakage, TT and SS                 0.46 uW, 0.54 uW
+power at TT, workload, sign-off    50.15 mW, with no decap in it
 =================================  ===========================
 
 The capacitance and leakage come from the kit's cell netlists in the circuit
 simulator (``make decap-cells``), because the Liberty files hold no decap
 cell. The same method reads 0.56 to 0.84 of the Liberty leakage of an INVx1,
 so the leakage may be up to twice the figure; either way it is below a
-thousandth of a percent of the block's power.
+thousandth of a percent of the block's power. Before and after decap, sign-off
+reads the same power at TT, since it has no decap cell to count; the leakage
+cost of the decap is the simulator's 0.46 uW on top of 50.15 mW. No sign-off
+run of the layout without decap was made.

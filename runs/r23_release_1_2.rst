@@ -55,7 +55,12 @@ that brings the most of such rows within reach. With a grid of 23 um that
 gives 38 clusters: 28 on the grid, 7 in channels and along edges, and 3 at the
 edges. The edge clusters first stood at the register of their logic nearest
 to their pins, and the register port's was then 29.5 um from its pins; all
-three now stand 8 um inside the core from their pins.
+three now stand 8 um inside the core from their pins. The check fails on the routed
+DEF with one cluster taken out (``tests/cases/spare_cluster_removed.py``,
+which takes the cluster whose loss leaves the widest gap)::
+
+    spare_cluster_removed: cluster 16 (19 cells) taken out, leaving a gap of about 44.0 um
+    FAIL spares: 1 fault, first: _084809_ (NAND2x1_ASAP7_75t_L, centre 82.13 105.97 um) is 43.6 um from the nearest cluster, one of 3685 standard cells beyond 25 um; ...
 
 Decap
 -----
