@@ -55,7 +55,10 @@ PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
 OLD_RELEASES := 1.0 1.1
 RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
 RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
-VIEWS_DIR := $(BUILD)/views
+# results that follow the release's layout have a folder or name of their own for the older releases, so that
+# switching RELEASE never leaves another release's views in their place
+RELEASE_SUFFIX := $(if $(filter-out 1.2,$(RELEASE)),-$(RELEASE))
+VIEWS_DIR := $(BUILD)/views$(RELEASE_SUFFIX)
 export FLOW_DIR FLOW_RELEASE SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS FAST_LIBS TYPICAL_LIBS MEMORIES VT_FLAVOURS
 
 # layout stages and what each one reads; release 1.2 adds the spare clusters after the stitched global placement
@@ -179,7 +182,7 @@ $(FLOW_DIR)/metal_trial.gds: $(FLOW_DIR)/metal_trial.odb scripts/merge_gds.py
 	$(call MERGE_GDS,$(FLOW_DIR)/metal_trial.def,$@) > $(FLOW_DIR)/logs/metal_trial_gds.log
 	@cat $(FLOW_DIR)/logs/metal_trial_gds.log
 
-routed-picture: $(BUILD)/$(TOP)_routed.png
+routed-picture: $(BUILD)/$(TOP)_routed$(RELEASE_SUFFIX).png
 
 # hand-off views: GDS, LEF abstract, netlist, the constraints of both modes written resolved, and Liberty and SPEF
 # per corner; the Liberty views are written from the func constraints without set_driving_cell, which would add the
@@ -226,7 +229,7 @@ $(VIEW_CHECK): $(VIEW_FILES) scripts/check_views.py
 
 # read-back: the views under a top with two copies of the block, one timing session a corner, against flat timing of
 # the routed block with that corner's SPEF and against the lane table
-READBACK_DIR := $(BUILD)/readback
+READBACK_DIR := $(BUILD)/readback$(RELEASE_SUFFIX)
 READBACK_TOP := pgen_pair
 READBACK_COPIES := rf0 rf1
 .PHONY: readback
@@ -262,11 +265,14 @@ $(READBACK_DIR)/flat_%.txt: $(FLOW_DIR)/$(LAYOUT).odb $(VIEWS_DIR)/$(TOP)_%.spef
 	    READBACK_DB=$< READBACK_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef READBACK_SDC=$(READBACK_DIR)/flat_$*.sdc \
 	    READBACK_REPORT=$@)
 
-$(READBACK_DIR)/summary_%.txt: $(READBACK_DIR)/top_%.txt $(READBACK_DIR)/flat_%.txt scripts/readback_compare.py doc/lane_table.rst
+# the lane table of the release: doc/lane_table.rst, or the kept table of an older release
+READBACK_LANE_TABLE := doc/lane_table$(subst -,_,$(RELEASE_SUFFIX)).rst
+$(READBACK_DIR)/summary_%.txt: $(READBACK_DIR)/top_%.txt $(READBACK_DIR)/flat_%.txt scripts/readback_compare.py \
+        $(READBACK_LANE_TABLE)
 	python3 scripts/readback_compare.py --corner $* --top $(READBACK_DIR)/top_$*.txt --flat $(READBACK_DIR)/flat_$*.txt \
-	    --reference $(VIEWS_DIR)/$(TOP)_$*_reference.txt --lane-table doc/lane_table.rst --output $@
+	    --reference $(VIEWS_DIR)/$(TOP)_$*_reference.txt --lane-table $(READBACK_LANE_TABLE) --output $@
 
-$(BUILD)/$(TOP)_routed.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
+$(BUILD)/$(TOP)_routed$(RELEASE_SUFFIX).png: $(FLOW_DIR)/$(LAYOUT).odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ openroad -no_init -exit scripts/layout_picture.tcl \
 	    > $(FLOW_DIR)/logs/routed_picture.log
 
@@ -303,15 +309,16 @@ OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)
 OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_LAYOUT).v
 OWN_DEF ?= $(FLOW_DIR)/$(OWN_LAYOUT).def
-OWN_SPEF_SS ?= $(BUILD)/views/$(TOP)_SS.spef
-OWN_SPEF_FF ?= $(BUILD)/views/$(TOP)_FF.spef
+OWN_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_SS.spef
+OWN_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_FF.spef
 OWN_SCAN_INSERTED_DEF := $(FLOW_DIR)/8_scan_stitch.def
 OWN_CELL_LIBS := $(filter-out $(MEMORIES:%=$(LIB_DIR)/%.lib),$(SLOW_LIBS))
 OWN_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 OWN_MEMORY_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
                      rtl/sim/fakeram7_128x64.sv rtl/sim/fakeregfile_128x64.sv
 # a table without parasitics is only a trial, so it stays out of doc/
-OWN_LANE_DOC := $(if $(filter none,$(OWN_SPEF_SS) $(OWN_SPEF_FF)),$(OWN_DIR)/lane_table.rst,doc/lane_table.rst)
+# and an older release's table goes there too, since doc/ holds the current release's
+OWN_LANE_DOC := $(if $(filter none,$(OWN_SPEF_SS) $(OWN_SPEF_FF))$(RELEASE_SUFFIX),$(OWN_DIR)/lane_table$(RELEASE_SUFFIX).rst,doc/lane_table.rst)
 
 # limits of the specification
 SLVT_SHARE_MAX := 28
