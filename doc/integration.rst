@@ -15,7 +15,7 @@ Views
 
 ``make views`` writes the hand-off set into ``build/views/`` from the routed
 layout of release 1.2 and checks it (``RELEASE=1.0`` or ``1.1`` for the older
-layouts). ``make readback`` then times the views under a top with two copies
+layouts, into ``build/views-1.0/`` or ``build/views-1.1/``). ``make readback`` then times the views under a top with two copies
 (runs r15 for release 1.0, r20 for release 1.1, r23 for release 1.2), within
 0.5 ps of flat timing once the known terms are counted.
 

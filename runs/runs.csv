@@ -25,3 +25,4 @@ r23,2026-12-23,5ccb920,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: 38
 r24,2026-12-23,5ccb920,metal-only trial,,,,0,0,9668,66753,inverter pair of spare cluster 10 on a net with 340 ps of setup slack; frozen check with base layers and logic kept passes (0 cells changed; 5 nets rerouted); not released
 r25,2026-12-23,00cbe0f,DRC draws,,,,,0,,,release 1.2 layout: 11 sign-off drc draws read 190 of 270 windows with 0 violations; the flow's deck on the other 80 passes once the window check reads the tie cells' LIG.LISD.S.7 by its name
 r26,2026-12-23,00cbe0f,release,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: clean-checkout make signoff builds all three layouts; SIGNOFF PASS of pgen_spares and --release; own checks pass; 1.0 and 1.1 DEFs rebuilt byte for byte
+r27,2026-12-23,17a071f,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff RELEASE=1.1 and RELEASE=1.0 beside release 1.2: SIGNOFF PASS of pgen_eco and pgen; 1.0's own checks first read 1.1's views and failed, views of older releases now go to folders of their own
