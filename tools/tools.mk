@@ -23,12 +23,19 @@ PNR_CHECKS.12_detail_route := clocked routed route_violations
 PNR_CHECKS.13_final := clocked placement power_grid routed route_violations antennas
 PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.metal_trial := $(PNR_CHECKS.13_final)
+PNR_CHECKS.marker_eco := $(PNR_CHECKS.13_final)
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^ERROR' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+# synthesis of the patched RTL of release 1.3
+$(SYNTH_NETLIST.1.3): $(SYNTH_DIR.1.3)/inputs.sha
+	SYNTH_DIR=$(SYNTH_DIR.1.3) DESIGN_FILES="$(PATCHED_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR.1.3)/synth.log 2>&1 \
+	    || { grep -E '^ERROR' $(SYNTH_DIR.1.3)/synth.log | head -20; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR.1.3)/synth.log || true
 
 # layout stages; --no-guess stops a stage at a constraint that matches nothing
 $(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
@@ -53,6 +60,14 @@ $(FLOW_DIR)/metal_trial.odb: $(FLOW_DIR)/metal_trial.sha
 	@printf 'check_run {%s}\nsource eco/metal_trial.tcl\n' "$(PNR_CHECKS.metal_trial)" > $(FLOW_DIR)/metal_trial.run.tcl
 	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/metal_trial.log $(FLOW_DIR)/metal_trial.run.tcl > /dev/null \
 	    || { tail -25 $(FLOW_DIR)/logs/metal_trial.log; exit 1; }
+
+# the functional metal-only ECO of release 1.3 on the routed layout of release 1.2
+$(FLOW_DIR)/marker_eco.odb: $(FLOW_DIR)/marker_eco.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage marker_eco"
+	@printf 'check_run {%s}\nsource eco/marker_low.tcl\n' "$(PNR_CHECKS.marker_eco)" > $(FLOW_DIR)/marker_eco.run.tcl
+	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/marker_eco.log $(FLOW_DIR)/marker_eco.run.tcl > /dev/null \
+	    || { tail -25 $(FLOW_DIR)/logs/marker_eco.log; exit 1; }
 
 # equivalence of the stitched netlist with the RTL, scan held off and scan_out taken off both sides
 equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
