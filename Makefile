@@ -25,23 +25,29 @@ SDC_FUNC := constraints/clocks_func.sdc constraints/electrical.sdc constraints/i
 SDC_SHIFT := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # releases: 1.0 is the routed layout of the flow (13_final); 1.1 is the lane window ECO on that layout (lane_eco),
-# signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2, the default, is
-# a new layout of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1
-RELEASE ?= 1.2
+# signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2 is a new layout
+# of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3, the default,
+# is a functional metal-only ECO on the spares of 1.2 (marker_eco), from RTL, bench and model patched in eco/
+RELEASE ?= 1.3
+CURRENT_RELEASE := 1.3
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
 LAYOUT.1.2 := 13_final
+LAYOUT.1.3 := marker_eco
 FLOW_RELEASE.1.0 := 1.0
 FLOW_RELEASE.1.1 := 1.0
 FLOW_RELEASE.1.2 := 1.2
+FLOW_RELEASE.1.3 := 1.2
 SIGNOFF_CONFIG.1.0 := $(TOP)
 SIGNOFF_CONFIG.1.1 := $(TOP)_eco
 SIGNOFF_CONFIG.1.2 := $(TOP)_spares
+SIGNOFF_CONFIG.1.3 := $(TOP)_marker
 LANE_TARGET.1.0 := 35
 LANE_TARGET.1.1 := 12
 LANE_TARGET.1.2 := 12
+LANE_TARGET.1.3 := 12
 ifeq ($(LAYOUT.$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 # the flow of a release, its folder and the routed layout that GDS, views and sign-off take
 FLOW_RELEASE := $(FLOW_RELEASE.$(RELEASE))
@@ -52,12 +58,17 @@ FINAL_DEF := $(FLOW_DIR)/$(LAYOUT).def
 FINAL_GDS := $(FLOW_DIR)/$(if $(filter 13_final,$(LAYOUT)),final,$(LAYOUT)).gds
 PLACED_DEF := $(FLOW_DIR)/9_detail_place.def
 # routed DEFs of the older releases, which make rebuilds byte for byte
-OLD_RELEASES := 1.0 1.1
+OLD_RELEASES.1.0 := 1.0 1.1
+OLD_RELEASES.1.1 := 1.0 1.1
+OLD_RELEASES.1.2 := 1.0 1.1
+OLD_RELEASES.1.3 := 1.0 1.1 1.2
+OLD_RELEASES := $(OLD_RELEASES.$(RELEASE))
 RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
 RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
+RELEASE_DEF.1.2 := $(BUILD)/flow-1.2/13_final.def
 # results that follow the release's layout have a folder or name of their own for the older releases, so that
 # switching RELEASE never leaves another release's views in their place
-RELEASE_SUFFIX := $(if $(filter-out 1.2,$(RELEASE)),-$(RELEASE))
+RELEASE_SUFFIX := $(if $(filter-out $(CURRENT_RELEASE),$(RELEASE)),-$(RELEASE))
 VIEWS_DIR := $(BUILD)/views$(RELEASE_SUFFIX)
 export FLOW_DIR FLOW_RELEASE SDC_FUNC SDC_SHIFT SYNTH_NETLIST SLOW_LIBS FAST_LIBS TYPICAL_LIBS MEMORIES VT_FLAVOURS
 
@@ -108,6 +119,46 @@ inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.
                  flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
                  flow/settings/eco.tcl $(CORNER_COMMON) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
+# release 1.3: copies of the RTL, bench and model with the patches of eco/, their synthesis, and the metal-only ECO
+# that builds the patch from spares on the routed layout of release 1.2. The nets that the ECO joins are found by
+# their function over registers named as in the RTL.
+PATCHED_DIR := $(BUILD)/release-1.3
+PATCHES := $(wildcard eco/marker_low_rtl.patch eco/marker_low_bench.patch eco/marker_low_model.patch)
+PATCHED_DESIGN := $(PATCHED_DIR)/design.json
+PATCHED_RTL := $(RTL:%=$(PATCHED_DIR)/%)
+SYNTH_DIR.1.3 := $(BUILD)/synth-1.3
+SYNTH_NETLIST.1.3 := $(SYNTH_DIR.1.3)/$(TOP).v
+inputs.synth-1.3 := $(PATCHED_DESIGN) tools/synth.tcl $(SDC_FUNC)
+ECO_NETS := $(FLOW_DIR)/marker_eco_nets.tcl
+inputs.marker_eco := $(FLOW_DIR)/13_final.odb $(ECO_NETS) eco/marker_low.tcl flow/flow_constraints.tcl \
+                     flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+                     flow/settings/final.tcl flow/settings/spares.tcl $(CORNER_COMMON)
+
+.PHONY: patched synth-1.3 marker-eco
+patched: $(PATCHED_DESIGN)
+
+synth-1.3: $(SYNTH_NETLIST.1.3)
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR.1.3)/results.txt
+
+marker-eco: $(FLOW_DIR)/marker_eco.odb
+
+$(PATCHED_DESIGN): design.json $(RTL) $(wildcard rtl/sim/*.sv) tb/pgen_tb.sv model/pgen_model.sv $(PATCHES) \
+        scripts/patched_design.py
+	rm -rf $(PATCHED_DIR)
+	mkdir -p $(PATCHED_DIR)
+	cp -r rtl tb model $(PATCHED_DIR)/
+	for patch in $(PATCHES); do patch -s -d $(PATCHED_DIR) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 scripts/patched_design.py --design design.json --prefix $(PATCHED_DIR) --output $@
+
+$(SYNTH_DIR.1.3)/inputs.sha: $(inputs.synth-1.3) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(PATCHED_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
+
+$(ECO_NETS): $(FLOW_DIR)/13_final.odb scripts/eco_nets.py eco/marker_low_nets.txt
+	python3 scripts/eco_nets.py --netlist $(FLOW_DIR)/13_final.v --functions eco/marker_low_nets.txt \
+	    $(addprefix --lib ,$(filter-out $(MEMORIES:%=$(LIB_DIR)/%.lib),$(SLOW_LIBS))) --output $@
+
 include tools/tools.mk
 include tools/unit.mk
 
@@ -147,7 +198,8 @@ $(BUILD)/$(TOP)_placed.png: $(FLOW_DIR)/9_detail_place.odb scripts/layout_pictur
 $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
 	$(stamp)
 
-$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/metal_trial.sha: $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
+$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/metal_trial.sha $(FLOW_DIR)/marker_eco.sha: \
+        $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
 	$(stamp)
 
 define stamp
@@ -278,7 +330,7 @@ $(BUILD)/$(TOP)_routed$(RELEASE_SUFFIX).png: $(FLOW_DIR)/$(LAYOUT).odb scripts/l
 
 # the whole sign-off, then the project's own checks; either failing fails the target
 SIGNOFF_CORES := 8
-signoff: $(FINAL_GDS) views routed-picture $(if $(filter 1.2,$(RELEASE)),old-releases)
+signoff: $(FINAL_GDS) views routed-picture $(if $(filter 1.2 1.3,$(RELEASE)),old-releases)
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml $(if $(filter 1.0,$(RELEASE)),-D layout=$(LAYOUT)) \
 	    -j $(SIGNOFF_CORES) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
@@ -303,7 +355,8 @@ pin-table:
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
-OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2,$(RELEASE)),spares) \
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3,$(RELEASE)),spares) \
+              $(if $(filter 1.3,$(RELEASE)),metal-fix) \
               $(OLD_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)

@@ -29,7 +29,8 @@ port                   dir    clock      edge  function
 ``seq_ready``          out    clk_seq    W     the FIFO accepts a word at this edge
 ``dac_i[13:0]``        out    clk_fwd    E     in-phase output sample
 ``dac_q[13:0]``        out    clk_fwd    E     quadrature output sample
-``dac_marker``         out    clk_fwd    E     frame marker, high for one sample
+``dac_marker``         out    clk_fwd    E     frame marker, one sample at the level opposite to
+                                                ``CTRL.MARKER_LOW``
 ``clk_fwd``            out    -          E     forwarded clk_core, edge-aligned with the lanes
 ``scan_en``            in     -          S     scan shift enable, 0 in functional mode
 ``scan_in[7:0]``       in     -          S     scan chain inputs
@@ -60,6 +61,20 @@ which the time base becomes n, the lanes carry output sample n (two's
 complement) and ``dac_marker`` is high when n is the marker time. While the
 time base is not running all lanes are 0. ``clk_fwd`` toggles while
 ``CTRL.FWD_EN`` is 1 (after a core reset); writing 0 stops it low.
+
+Marker polarity (release 1.3). ``dac_marker`` is the frame marker above
+exclusive-ORed with ``CTRL.MARKER_LOW``, so that a PHY that takes an
+active-low marker can be served with ``MARKER_LOW`` = 1. While the time base
+is not running, and during a core reset, ``dac_marker`` drives the inactive
+level, which is ``MARKER_LOW``; the other lanes stay 0. ``MARKER_LOW`` is
+set by a CTRL write at the clk_core edge at which the core performs the
+access, and the sample launched at the next edge is the first one with the new
+polarity. That edge comes after ``cfg_req`` rises and before ``cfg_ack``
+rises, so every sample launched before the rise of ``cfg_req`` has the old
+polarity and every sample launched after the rise of ``cfg_ack`` has the new
+one. A core reset clears ``MARKER_LOW`` at the first clk_core edge of the
+synchronized reset; ``dac_marker`` keeps the old inactive level for that one
+sample and is 0 from the next edge until CTRL is written again.
 
 East edge pin order, north to south, chosen for the PHY so that the lanes of
 each component stand together and ``clk_fwd`` sits at the centre:
@@ -125,8 +140,10 @@ them and to read-only registers are ignored.
 =============  =============  ======  ============  =========================================
 address        name           access  reset         content
 =============  =============  ======  ============  =========================================
-0x0000         ID             RO      0x50470000+N  block identity; bits [3:0] are N
-0x0001         CTRL           RW      0x00000001    [0] FWD_EN: clk_fwd runs
+0x0000         ID             RO      0x50470014    block identity: [3:0] N, [7:4] REVISION
+                                      at N = 4      (1 in release 1.3), [31:8] 0x504700
+0x0001         CTRL           RW      0x00000001    [0] FWD_EN: clk_fwd runs, [1] MARKER_LOW:
+                                                    ``dac_marker`` is active low
 0x0002         HORIZON        RW      48            [7:0] generation horizon H in cycles
 0x0003         STATUS         RO      -             [0] running, [1] FIFO empty, [2] FIFO
                                                     handshake idle, [7:3] queue occupancy,
@@ -150,6 +167,11 @@ address        name           access  reset         content
 0x2200-0x22FF  TEMPLATE2      RW      -             voice 2
 0x2300-0x23FF  TEMPLATE3      RW      -             voice 3 (and 0x2400, 0x2500 for N = 5, 6)
 =============  =============  ======  ============  =========================================
+
+Releases 1.0 to 1.2 read 0 in ``ID[7:4]`` and ``CTRL[1]`` and ignore writes
+to ``CTRL[1]``. A write returns 0 in ``cfg_rdata`` in every release, the new
+fields included. ``MARKER_LOW`` is cleared by a core reset only, like
+``FWD_EN``, and holds its value over every other access.
 
 The two counters saturate at 2^32 - 1. STATUS[1] is 1 when neither the
 register file nor the FIFO's output registers hold a word.
