@@ -130,6 +130,7 @@ SYNTH_DIR.1.3 := $(BUILD)/synth-1.3
 SYNTH_NETLIST.1.3 := $(SYNTH_DIR.1.3)/$(TOP).v
 inputs.synth-1.3 := $(PATCHED_DESIGN) tools/synth.tcl $(SDC_FUNC)
 ECO_NETS := $(FLOW_DIR)/marker_eco_nets.tcl
+ECO_CHANGES := $(FLOW_DIR)/marker_eco.changes
 inputs.marker_eco := $(FLOW_DIR)/13_final.odb $(ECO_NETS) eco/marker_low.tcl flow/flow_constraints.tcl \
                      flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl \
                      flow/settings/final.tcl flow/settings/spares.tcl $(CORNER_COMMON)
@@ -366,6 +367,8 @@ OWN_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_SS.spef
 OWN_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_FF.spef
 OWN_SCAN_INSERTED_DEF := $(FLOW_DIR)/8_scan_stitch.def
 OWN_CELL_LIBS := $(filter-out $(MEMORIES:%=$(LIB_DIR)/%.lib),$(SLOW_LIBS))
+# the spares that the release 1.3 fix took and its scan insertion
+OWN_ECO_CHANGES := $(if $(filter 1.3,$(RELEASE)),$(ECO_CHANGES))
 OWN_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 OWN_MEMORY_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
                      rtl/sim/fakeram7_128x64.sv rtl/sim/fakeregfile_128x64.sv
@@ -409,7 +412,7 @@ own-scan:
 	@status=0; { \
 	    python3 tests/scan/cell_models.py --output $(OWN_DIR)/cells.v $(OWN_CELL_LIBS) && \
 	    python3 scripts/scan_chains.py --netlist $(OWN_NETLIST) --stitched $(FLOW_DIR)/scan_chains.txt \
-	        --output $(OWN_DIR)/scan/chains.txt && \
+	        $(if $(OWN_ECO_CHANGES),--inserted $(OWN_ECO_CHANGES)) --output $(OWN_DIR)/scan/chains.txt && \
 	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	        --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(OWN_DIR)/scan/obj \
 	        $(OWN_DIR)/cells.v $(OWN_MEMORY_MODELS) $(OWN_NETLIST) tests/scan/scan_shift_tb.sv && \
@@ -474,7 +477,7 @@ own-lane-table:
 SPARE_DISTANCE_MAX := 25
 own-spares:
 	@mkdir -p $(OWN_DIR)
-	@status=0; CHECK_DEF=$(OWN_DEF) SPARE_DISTANCE_MAX=$(SPARE_DISTANCE_MAX) \
+	@status=0; CHECK_DEF=$(OWN_DEF) SPARE_DISTANCE_MAX=$(SPARE_DISTANCE_MAX) SPARE_USED=$(OWN_ECO_CHANGES) \
 	    openroad -no_init -exit scripts/spare_check.tcl > $(OWN_DIR)/spares.log 2>&1 || status=$$?; \
 	    echo $$status > $(OWN_DIR)/spares.status
 	$(call own_result,spares)

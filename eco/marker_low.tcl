@@ -70,19 +70,101 @@ proc free {inst} {
     }
     return 1
 }
+# a cluster's free cells by kind, as the spare check counts them, and the standard cells that the reach is
+# measured from
+set spare_reach 25.0
+set reach_kinds {INV* BUF* NAND2* NOR2* AOI2* OAI2* XOR2* AO22* SDFH*}
+set cluster_boxes {}
+set cluster_cells {}
+set standard_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_\d+)_} $name -> cluster]} {
+        set box [$inst getBBox]
+        if {[dict exists $cluster_boxes $cluster]} {
+            lassign [dict get $cluster_boxes $cluster] left bottom right top
+        } else {
+            lassign {inf inf -inf -inf} left bottom right top
+        }
+        dict set cluster_boxes $cluster [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+            [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+        dict lappend cluster_cells $cluster $inst
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    lappend standard_cells [centre $inst]
+}
+proc box_distance {point box} {
+    lassign $point x y
+    lassign $box left bottom right top
+    expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}
+}
+
+# a spare that is its cluster's last free cell of a kind is taken only if every standard cell within reach of
+# that cluster stays within reach of another cluster with a free cell of the kind
+proc keeps_reach {spare} {
+    regexp {^(spare_\d+)_} [$spare getName] -> cluster
+    set master [[$spare getMaster] getName]
+    set kind ""
+    foreach pattern $::reach_kinds {
+        if {[string match $pattern $master]} { set kind $pattern }
+    }
+    if {$kind eq ""} { return 1 }
+    set others {}
+    dict for {other cells} $::cluster_cells {
+        foreach inst $cells {
+            if {$inst eq $spare || [dict exists $::used [$inst getName]] || ![free $inst]} continue
+            if {![string match $kind [[$inst getMaster] getName]]} continue
+            if {$other eq $cluster} { return 1 }
+            lappend others [dict get $::cluster_boxes $other]
+            break
+        }
+    }
+    set limit [expr {$::spare_reach * $::dbu}]
+    set own [dict get $::cluster_boxes $cluster]
+    foreach point $::standard_cells {
+        if {[box_distance $point $own] > $limit} continue
+        set covered 0
+        foreach box $others {
+            if {[box_distance $point $box] <= $limit} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            puts [format "fix: %s is the last free %s in reach of the cell at %.1f %.1f um" [$spare getName] \
+                $kind [um [lindex $point 0]] [um [lindex $point 1]]]
+            return 0
+        }
+    }
+    return 1
+}
+
+# the free spare of a kind nearest to its anchors, by the sum of the distances
 set used {}
 set held_ties {}
-proc take {kind anchor use} {
-    set best ""
+proc take {kind anchors use} {
+    set ranked {}
     foreach inst [$::block getInsts] {
         if {![regexp "^(spare_\\d+)_${kind}_\\d$" [$inst getName] -> cluster]} continue
         if {$cluster ni $::grid_clusters || [dict exists $::used [$inst getName]] || ![free $inst]} continue
-        set gap [distance [centre $inst] $anchor]
-        if {$best eq "" || $gap < [lindex $best 1]} { set best [list $inst $gap] }
+        set gap 0
+        foreach anchor $anchors { incr gap [distance [centre $inst] $anchor] }
+        lappend ranked [list $inst $gap]
+    }
+    set best ""
+    foreach entry [lsort -integer -index 1 $ranked] {
+        if {[keeps_reach [lindex $entry 0]]} {
+            set best $entry
+            break
+        }
     }
     if {$best eq ""} { error "no free $kind spare for $use" }
     lassign $best inst gap
     dict set ::used [$inst getName] [list [[$inst getMaster] getName] $use]
+    puts [format "fix: %-22s %-20s %5.1f um from its anchors, for %s" [$inst getName] [[$inst getMaster] getName] \
+        [um $gap] $use]
 
     # the hold against repair is lifted for the edits and set again after them
     regexp {^(spare_\d+)_} [$inst getName] -> cluster
@@ -94,8 +176,6 @@ proc take {kind anchor use} {
             dict set ::held_ties [$tie getName] $tie
         }
     }
-    puts [format "fix: %-22s %-20s %5.1f um from its anchor, for %s" [$inst getName] [[$inst getMaster] getName] \
-        [um $gap] $use]
     return $inst
 }
 
@@ -154,11 +234,11 @@ puts [format "fix: register block centre %.1f %.1f um, %d cells" [um [lindex $re
 # MARKER_LOW: a spare flop of the grid cluster nearest the register block, on its clk_core leaf as it stands. It
 # holds the inverted value, so that QN gives MARKER_LOW to its readers; its next state is rebuilt every cycle
 # because the config clock gate also opens for other writes.
-set flop [take flop $register_block "MARKER_LOW register"]
+set flop [take flop [list $register_block] "MARKER_LOW register"]
 set flop_place [centre $flop]
 set marker_low [new_net eco_marker_low]
-set hold [take nor2 $flop_place "MARKER_LOW hold term"]
-set next [take aoi22 $flop_place "MARKER_LOW next state"]
+set hold [take nor2 [list $flop_place] "MARKER_LOW hold term"]
+set next [take aoi22 [list $flop_place] "MARKER_LOW next state"]
 set write_ctrl [found write_ctrl true [centre $next]]
 attach $hold A $write_ctrl
 attach $hold B [found core_reset true [centre $hold]]
@@ -172,8 +252,8 @@ attach $flop D [pin_net $next Y]
 attach $flop QN $marker_low
 
 # dac_marker: the polarity goes after the stopped and reset forcing, on the launch register's D net, from the
-# cluster nearest the forcing gate
-set xor [take xor2 [centre [$forcing getInst]] "dac_marker polarity"]
+# cluster with the shortest detour between the forcing gate and the launch register
+set xor [take xor2 [list [centre [$forcing getInst]] [centre $launch]] "dac_marker polarity"]
 set forced [new_net eco_marker_forced]
 attach [$forcing getInst] [[$forcing getMTerm] getName] $forced
 attach $xor A $forced
@@ -183,22 +263,25 @@ attach $xor Y $launch_net
 # read data: the new fields only on a register read, so that a write returns 0 and a port reset clears them
 set read_place [list [expr {([lindex [centre $rdata_ctrl] 0] + [lindex [centre $rdata_id] 0]) / 2}] \
                      [expr {([lindex [centre $rdata_ctrl] 1] + [lindex [centre $rdata_id] 1]) / 2}]]
-set not_read [take nand2 $read_place "no register read (a write or a port reset)"]
+set not_read [take nand2 [list $read_place] "no register read (a write or a port reset)"]
 attach $not_read A [found access_we complement [centre $not_read]]
 attach $not_read B [found port_reset complement [centre $not_read]]
 attach $not_read Y [new_net eco_not_read]
 
 # CTRL[1]
-set ctrl_read [take nor2 [centre $rdata_ctrl] "CTRL read"]
+set ctrl_read [take nor2 [list [centre $rdata_ctrl]] "CTRL read"]
 attach $ctrl_read A [found select_ctrl complement [centre $ctrl_read]]
 attach $ctrl_read B [pin_net $not_read Y]
 attach $ctrl_read Y [new_net eco_ctrl_read]
-set ctrl_field [take ao22 [centre $rdata_ctrl] "CTRL.MARKER_LOW read data"]
+set ctrl_field [take aoi21 [list [centre $rdata_ctrl]] "CTRL.MARKER_LOW read data, inverted"]
 attach $ctrl_field A1 $marker_low
 attach $ctrl_field A2 [pin_net $ctrl_read Y]
-attach $ctrl_field B1 [pin_net $rdata_ctrl D]
-attach $ctrl_field Y [new_net eco_rdata_ctrl]
-attach $rdata_ctrl D [pin_net $ctrl_field Y]
+attach $ctrl_field B [pin_net $rdata_ctrl D]
+attach $ctrl_field Y [new_net eco_rdata_ctrl_n]
+set ctrl_driver [take inv [list [centre $rdata_ctrl]] "CTRL.MARKER_LOW read data"]
+attach $ctrl_driver A [pin_net $ctrl_field Y]
+attach $ctrl_driver Y [new_net eco_rdata_ctrl]
+attach $rdata_ctrl D [pin_net $ctrl_driver Y]
 
 # ID[4], REVISION 1: the read data's D net is an inverter's output, so the OAI21 takes the inverter's input and
 # drives the net in its place; the inverter is left with an open output
@@ -207,7 +290,7 @@ set id_driver [driver $id_net]
 if {![string match INV* [[[$id_driver getInst] getMaster] getName]]} {
     error "[[$id_driver getInst] getName] drives the D net of u_regs.core_rdata\[4\] and is no inverter"
 }
-set id_field [take oai21 [centre $rdata_id] "ID.REVISION read data"]
+set id_field [take oai21 [list [centre $rdata_id]] "ID.REVISION read data"]
 attach $id_field A1 [found select_id complement [centre $id_field]]
 attach $id_field A2 [pin_net $not_read Y]
 attach $id_field B [pin_net [$id_driver getInst] A]

@@ -216,6 +216,92 @@ def trace(netlist, index):
         return flops, inversions + wanted[0]
 
 
+def enable_sources(netlist):
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        if (master == "assign" or BUFFER.match(master) or INVERTER.match(master)) and len(pins.get("Y", [])) == 1:
+            drivers[pins["Y"][0]] = (pins.get("A", [None])[0], 1 if INVERTER.match(master) else 0)
+    return drivers
+
+
+def source(drivers, net):
+    # back through buffers and inverters to the net that a port or another cell drives
+    inversions = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        net, step = drivers[net]
+        inversions += step
+    return net, inversions % 2
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def eco_changes(path):
+    used = {}
+    insertions = []
+    with open(path) as changes:
+        for number, line in enumerate(changes, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if fields[0] == "spare":
+                if len(fields) < 3:
+                    raise ValueError(f"{path} line {number} is not spare INSTANCE MASTER USE: {line.strip()!r}")
+                used[unescape(fields[1])] = fields[2]
+            elif fields[0] == "scan":
+                if len(fields) != 5 or not fields[1].isdigit():
+                    raise ValueError(f"{path} line {number} is not scan CHAIN INSERTED AFTER BEFORE: {line.strip()!r}")
+                insertions.append((int(fields[1]), *(unescape(field) for field in fields[2:])))
+    return used, insertions
+
+
+def check_insertions(netlist, results, used, insertions, spares):
+    drivers = enable_sources(netlist)
+    listed = {(chain, name) for chain, name, _, _ in insertions}
+    for index, (flops, _) in enumerate(results):
+        for position, name in enumerate(flops):
+            if re.match(spares, name) and (index, name) not in listed:
+                neighbours = " and ".join(flops[max(position - 1, 0):position] + flops[position + 1:position + 2])
+                raise ValueError(f"spare flop {name} lies on chain {index} beside {neighbours} but no scan line inserts it there")
+
+    for chain, name, after, before in insertions:
+        if not 0 <= chain < len(results):
+            raise ValueError(f"{name} is listed as inserted into chain {chain}, which does not exist")
+        if not re.match(spares, name):
+            raise ValueError(f"{name} is listed as inserted into chain {chain} but is not a spare flop")
+        if name not in netlist.instances:
+            raise ValueError(f"inserted flop {name} is not in the netlist")
+        if used.get(name) != netlist.master(name):
+            raise ValueError(f"inserted flop {name} ({netlist.master(name)}) is not listed as a spare in use with its master")
+        flops = results[chain][0]
+        if after not in flops:
+            raise ValueError(f"chain {chain} does not hold {after}, after which {name} is listed")
+        position = flops.index(after)
+        found = flops[position + 1:position + 3]
+        if found != [name, before]:
+            raise ValueError(f"chain {chain} holds {' and '.join(found) or 'nothing'} after {after}, "
+                             f"not {name} and {before} as listed")
+
+        # the inserted flop's QN must be the one inversion that the chain gains
+        for start, end in ((after, name), (name, before)):
+            steps = [step for flop, step in reach(netlist, netlist.net(start, "QN"))[0] if flop == end]
+            if steps[0] % 2:
+                raise ValueError(f"chain {chain} inverts between {start} and {end}, "
+                                 "so the insertion does not add exactly one inversion")
+
+        enable = netlist.net(name, "SE")
+        family = source(drivers, enable)
+        for neighbour in (after, before):
+            expected = source(drivers, netlist.net(neighbour, "SE"))
+            if enable is None or family != expected:
+                origin = "" if family[0] == enable else f", from {family[0]}{', inverted' if family[1] else ''}"
+                raise ValueError(f"inserted flop {name} has SE on {enable}{origin}, but its neighbour {neighbour} "
+                                 f"has it from {expected[0]}{', inverted' if expected[1] else ''}")
+
+
 def stitched_lengths(path):
     lengths = {}
     with open(path) as report:
@@ -238,6 +324,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--spares", default=r"spare_(\d+)_flop_\d+$",
                         help="spare flops, which stay off the chains with their scan enable on their cluster's low tie")
+    parser.add_argument("--inserted", help="changes file of a metal-only ECO, whose scan lines insert spare flops "
+                                           "into the stitched chains")
     args = parser.parse_args()
 
     try:
@@ -262,11 +350,22 @@ def main():
         if missing:
             raise ValueError(f"{len(missing)} scan flops lie on no chain, such as {', '.join(missing[:3])}")
 
+        insertions = []
+        if args.inserted:
+            if not args.stitched:
+                raise ValueError("--inserted needs the stitching stage's chain report (--stitched)")
+            used, insertions = eco_changes(args.inserted)
+            check_insertions(netlist, results, used, insertions, args.spares)
+
         if args.stitched:
             expected = stitched_lengths(args.stitched)
+            for chain, _, _, _ in insertions:
+                if chain in expected:
+                    expected[chain] += 1
             for index, (flops, _) in enumerate(results):
                 if expected.get(index) != len(flops):
-                    raise ValueError(f"chain {index} holds {len(flops)} flops, the stitching stage made {expected.get(index)}")
+                    made = "the stitching stage made" if not insertions else "the stitching stage and the ECO made"
+                    raise ValueError(f"chain {index} holds {len(flops)} flops, {made} {expected.get(index)}")
     except (OSError, ValueError, IndexError) as problem:
         print(f"FAIL scan chains: {problem}")
         sys.exit(1)
@@ -275,7 +374,9 @@ def main():
         for index, (flops, inversions) in enumerate(results):
             out.write(f"{index} {len(flops)} {inversions % 2} {flops[0]} {flops[-1]}\n")
     lengths = " ".join(str(len(flops)) for flops, _ in results)
-    print(f"PASS scan chains: {len(chained)} flops on {args.chains} chains of {lengths}, {len(spares)} spare flops held off them")
+    inserted = "".join(f", {name} inserted into chain {chain} after {after}" for chain, name, after, _ in insertions)
+    print(f"PASS scan chains: {len(chained)} flops on {args.chains} chains of {lengths}, {len(spares)} spare flops held off them"
+          f"{inserted}")
 
 
 if __name__ == "__main__":
