@@ -384,7 +384,7 @@ LANE_WINDOW := 35
 # the release's own target for the lanes, inside that window
 LANE_TARGET := $(LANE_TARGET.$(RELEASE))
 
-.PHONY: own-checks $(OWN_CHECKS:%=own-%)
+.PHONY: own-checks $(OWN_CHECKS:%=own-%) own-metal-fix
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -481,6 +481,23 @@ own-spares:
 	    openroad -no_init -exit scripts/spare_check.tcl > $(OWN_DIR)/spares.log 2>&1 || status=$$?; \
 	    echo $$status > $(OWN_DIR)/spares.status
 	$(call own_result,spares)
+
+# what the metal-only fix changed against the routed layout of release 1.2: rewired nets and their layers, the
+# clock and output launch nets, which must keep their wires, and the GDS layers, of which only metal and via may
+# differ; the fix's own targets are its spare count and the highest metal that it changes
+START_DEF := $(BUILD)/flow-1.2/13_final.def
+START_GDS := $(BUILD)/flow-1.2/final.gds
+METAL_FIX_CELLS_MAX := 14
+METAL_FIX_TOP_METAL := M4
+own-metal-fix:
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(PYTHON_EXE) scripts/metal_fix_check.py --start-def $(START_DEF) --def $(FINAL_DEF) \
+	    --start-gds $(START_GDS) --gds $(FINAL_GDS) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(addprefix --lib ,$(SLOW_LIBS)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --cells-max $(METAL_FIX_CELLS_MAX) --top-metal $(METAL_FIX_TOP_METAL) --threads 4 \
+	    --report $(OWN_DIR)/metal-fix.txt > $(OWN_DIR)/metal-fix.log 2>&1 || status=$$?; \
+	    echo $$status > $(OWN_DIR)/metal-fix.status
+	$(call own_result,metal-fix)
 
 # map of the spare clusters over the routed layout, each with the outline of its reach
 .PHONY: spare-map

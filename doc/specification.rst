@@ -307,6 +307,11 @@ marker has been output. A ``MARK`` whose time is less than two cycles ahead of
 ``ERROR.MARK_LATE``, and so is a held marker that a write to ``NOW`` has
 passed. Marker times obey the 2^23 rule like every other time.
 
+From release 1.3, ``CTRL.MARKER_LOW`` sets the marker's polarity at the pin,
+as the interface document states under Output lanes. The frame marker
+register itself is unchanged, and the inversion is applied after the launch
+register's forcing, so a stopped block drives the inactive level.
+
 Throughput
 ----------
 
@@ -541,3 +546,69 @@ thousandth of a percent of the block's power. Before and after decap, sign-off
 reads the same power at TT, since it has no decap cell to count; the leakage
 cost of the decap is the simulator's 0.46 uW on top of 50.15 mW. No sign-off
 run of the layout without decap was made.
+
+Release 1.3 metal fix
+---------------------
+
+Release 1.3 adds ``CTRL.MARKER_LOW`` and ``ID.REVISION`` to the layout of
+release 1.2 in the metal and via layers alone. Every cell of 1.2 keeps its
+master, place and orientation, fill and decap included, and the fix is built
+from nine spare cells of three grid clusters (``eco/marker_low.tcl``,
+``make marker-eco``). The RTL, bench and model of release 1.2 stay as they
+are. The patches in ``eco/`` give the function of 1.3, and ``make patched``
+applies them to a copy.
+
+The script finds the nets it reads by their function over registers that
+carry their RTL names, on the netlist of 1.2 (``eco/marker_low_nets.txt``,
+``scripts/eco_nets.py``). Synthesis had built ``register_write[CTRL]`` for
+``FWD_EN``, and true or inverted copies of the other terms, so only the
+gates below are new. W is ``register_write[CTRL]``, M the value of
+``MARKER_LOW``, and a read is a register access that is no write while the
+register port's reset is low in clk_core.
+
+===========  ========  ===================================  ======================================
+spare        cluster   function                             use
+===========  ========  ===================================  ======================================
+SDFHx1       08        holds M inverted, QN = M             ``MARKER_LOW`` register
+NOR2x1       08        neither W nor a core reset           hold term
+AOI22x1      08        D = not (W and wdata[1] or hold      next state, every clk_core cycle
+                       and M)
+XOR2x1       13        launch D = forced marker xor M       polarity after the forcing
+NAND2x1      16        access_we or port reset              no register read
+NOR2x1       16        select[CTRL] and a read              CTRL read
+AOI21x1      16        not (old D or M and CTRL read)       ``core_rdata[1]``, inverted
+INVx2        16        old D or (M and CTRL read)           ``core_rdata[1]``
+OAI21x1      16        old D or (select[ID] and a read)     ``core_rdata[4]``, REVISION = 1
+===========  ========  ===================================  ======================================
+
+The register is a flop of the grid cluster nearest the register block,
+clocked on its clk_core leaf as it stands. Its next state is rebuilt at every
+edge, because the config clock gate behind ``FWD_EN`` also opens for HORIZON
+and STAGE_HI writes and for 64-bit table reads. SDFHx1 has only QN, so the
+flop stores the complement and QN carries ``MARKER_LOW`` to its readers; a
+core reset loads 1. ``core_rdata[4]`` was driven by an inverter, so the OAI21
+takes that inverter's input and drives the D net in its place, and the
+inverter is left with an open output. The edge clusters are not used,
+because they are kept for fixes at their own ports.
+
+Each cell is the free one of its kind nearest to the pins it joins. A
+cluster's last free cell of a kind is taken only if the neighbouring clusters
+cover its reach for that kind. XOR2 and AO22 stand once in every cluster, and
+every cluster but one is the only holder of them for some cells, so the CTRL
+read term uses an AOI21 and an inverter in place of the AO22 of cluster 16,
+and the polarity takes the XOR of cluster 13 at the launch register. That
+XOR gives the shortest detour between the forcing gate in the middle of the
+core and the launch register at the east edge (7 um on 60 um), while cluster
+12's XOR is the last one in reach of some cells. The net from the forcing gate
+keeps its wires up to the XOR, and only the last 2 um into the launch
+register are new. The launch registers, their port buffers, ``clk_fwd`` and
+the clock nets keep their wires.
+
+The flop joins clk_core chain 0 between ``u_regs.late_count[17]`` and
+``u_regs.late_count[10]``, 5 um of links from it, with the scan enable of
+its neighbours. The chain has one stage and one inversion more (1,616
+flops).
+
+The router takes only the changed nets, on M2 to M4, and destroys no wire.
+It joins new pins to the wires that a net has and cuts the branches to pins
+that left it, so every shape on M5 and above stays as it was.

@@ -198,6 +198,8 @@ proc found {label polarity near} {
 # nets whose pins change, for the router and the record
 set touched {}
 proc attach {inst pin net} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
@@ -206,6 +208,7 @@ proc attach {inst pin net} {
     }
     $iterm connect $net
     dict set ::touched [$net getName] $net
+    $inst setDoNotTouch $held
 }
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
@@ -254,11 +257,18 @@ attach $flop QN $marker_low
 # dac_marker: the polarity goes after the stopped and reset forcing, on the launch register's D net, from the
 # cluster with the shortest detour between the forcing gate and the launch register
 set xor [take xor2 [list [centre [$forcing getInst]] [centre $launch]] "dac_marker polarity"]
-set forced [new_net eco_marker_forced]
-attach [$forcing getInst] [[$forcing getMTerm] getName] $forced
-attach $xor A $forced
+
+# the net is split at the end nearer the XOR, so that its wires up to there stay
+if {[distance [centre $xor] [centre $launch]] < [distance [centre $xor] [centre [$forcing getInst]]]} {
+    attach $xor A $launch_net
+    attach $xor Y [new_net eco_marker_launch]
+    attach $launch D [pin_net $xor Y]
+} else {
+    attach [$forcing getInst] [[$forcing getMTerm] getName] [new_net eco_marker_forced]
+    attach $xor A [pin_net [$forcing getInst] [[$forcing getMTerm] getName]]
+    attach $xor Y $launch_net
+}
 attach $xor B $marker_low
-attach $xor Y $launch_net
 
 # read data: the new fields only on a register read, so that a write returns 0 and a port reset clears them
 set read_place [list [expr {([lindex [centre $rdata_ctrl] 0] + [lindex [centre $rdata_id] 0]) / 2}] \
