@@ -8,7 +8,35 @@ are in the Ylivieska-PGEN interface document. Every figure names the run that
 produced it. Release 1.2 is a new layout of the same netlist on the outline,
 pins and floorplan of releases 1.0 and 1.1, with spare cells and decap (run
 r23). Its ports, pin shapes and pin order are those of release 1.1, so it
-drops into the same place.
+drops into the same place. Release 1.3 changes the function of release 1.2
+in the metal and via layers alone (run r28): it adds ``CTRL.MARKER_LOW``,
+which sets the polarity of ``dac_marker``, and ``ID.REVISION``. Its cells,
+their places, the outline, the pins and every layer from the wells up to M1
+are those of release 1.2.
+
+Release 1.3
+-----------
+
+``CTRL[1]`` (``MARKER_LOW``) inverts ``dac_marker``, so that a PHY that takes
+an active-low marker can be served by either copy of the block with the same
+masks. While the time base is stopped the marker sits at its inactive level,
+which is ``MARKER_LOW``, and the other lanes are 0. A core reset clears
+``MARKER_LOW``, so from a core reset on the marker is active high, and it
+stays so until CTRL is written again. Software that serves an active-low PHY
+must therefore write CTRL with ``MARKER_LOW`` set after every core reset and
+before it starts the time base, and the PHY must ignore the marker until then:
+during and after the reset it reads 0, which an active-low PHY takes as a
+marker. A CTRL write applies to every sample launched after ``cfg_ack`` rises
+(document Ylivieska-PGEN interface, section Output lanes).
+
+``ID[7:4]`` (``REVISION``) reads 1, so ID reads 0x50470014 at 4 voices.
+Releases 1.0 to 1.2 read 0 in both fields and ignore writes to ``CTRL[1]``,
+so software tells the releases apart by ``REVISION``.
+
+The masks that change from release 1.2 are V1, M2, V2, M3, V3 and M4
+(``make own-metal-fix``, run r28). Every other layer, M1 and M5 to M9
+included, is that of release 1.2, and so are the LEF abstract's pins,
+obstructions and supply straps.
 
 Views
 -----
@@ -191,10 +219,13 @@ A logic fix in metal alone, on a copy of the release 1.2 routed database:
    nets. A flop in another domain than its tree has its clock pin moved to
    the nearest leaf net of the right tree, and it joins that domain's scan
    chain between two neighbouring flops (its SE on ``scan_en``).
-#. Destroy the wires of every net whose pins changed, the tie nets included,
-   end the incremental global route and run the detailed router on the
-   database. No cell may be added, moved, resized or removed: fill and decap
-   stay as they are.
+#. End the incremental global route and run the detailed router on the
+   database, with the signal layers held to those the fix needs (M2 to M4 in
+   release 1.3). Destroy no wire: the router joins new pins to the wires that
+   a net has and cuts the branches to pins that left it, so the masks above
+   stay as they are. Destroying the wires of the changed nets also rerouted
+   their M5 to M7 shapes (run r28). No cell may be added, moved, resized or
+   removed: fill and decap stay as they are.
 #. Extract, time both modes at SS and FF, write the DEF and GDS, and judge
    the result with sign-off's frozen check against the release 1.2 routed
    DEF, keeping ports, pins, pin order, outline and base layers (and logic
@@ -204,7 +235,15 @@ A logic fix in metal alone, on a copy of the release 1.2 routed database:
 ``eco/metal_trial.tcl`` (``make metal-trial``) scripts these steps for an
 inverter pair on a net with slack to spare. Its result on release 1.2 passed
 the frozen check with base layers and logic kept: no cell changed, five nets
-rerouted (run r24). It is a trial, not a release.
+rerouted (run r24). It is a trial, not a release. ``eco/marker_low.tcl``
+(``make marker-eco``) is the fix of release 1.3. It finds the nets it reads
+by their function over RTL-named registers, takes the nearest free spares,
+takes a cluster's last free cell of a kind only where the neighbours cover
+its reach, and writes the spares it used and its scan insertion into
+``marker_eco.changes``, which the spare and scan checks read. It used nine
+spares of clusters 08, 13 and 16 and joined its flop to clk_core chain 0.
+After it no standard cell is more than 22.0 um from a cluster that holds a
+free cell of each kind.
 
 Routing over the block
 ----------------------

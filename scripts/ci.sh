@@ -29,7 +29,10 @@ verdict() {
 }
 
 step "sign-off of the sources and the bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
-for config in pgen_eco pgen_spares pgen_metal_trial; do
+step "patched sources of release 1.3" make patched
+step "sign-off of the release 1.3 sources and bench" \
+    signoff run signoff/pgen_marker.toml --only "$CI_CHECKS" --out build/signoff/pgen_marker_ci
+for config in pgen_eco pgen_spares pgen_metal_trial pgen_marker; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
 step "stream FIFO flush unit test" make unit-fifo-flush
