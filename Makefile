@@ -123,7 +123,8 @@ inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.
 # that builds the patch from spares on the routed layout of release 1.2. The nets that the ECO joins are found by
 # their function over registers named as in the RTL.
 PATCHED_DIR := $(BUILD)/release-1.3
-PATCHES := $(wildcard eco/marker_low_rtl.patch eco/marker_low_bench.patch eco/marker_low_model.patch)
+# the model needs no patch: the bench applies MARKER_LOW to the model's frame marker
+PATCHES := eco/marker_low_rtl.patch eco/marker_low_bench.patch
 PATCHED_DESIGN := $(PATCHED_DIR)/design.json
 PATCHED_RTL := $(RTL:%=$(PATCHED_DIR)/%)
 SYNTH_DIR.1.3 := $(BUILD)/synth-1.3

@@ -72,9 +72,11 @@ access, and the sample launched at the next edge is the first one with the new
 polarity. That edge comes after ``cfg_req`` rises and before ``cfg_ack``
 rises, so every sample launched before the rise of ``cfg_req`` has the old
 polarity and every sample launched after the rise of ``cfg_ack`` has the new
-one. A core reset clears ``MARKER_LOW`` at the first clk_core edge of the
-synchronized reset; ``dac_marker`` keeps the old inactive level for that one
-sample and is 0 from the next edge until CTRL is written again.
+one. A core reset clears ``MARKER_LOW`` at the first clk_core edge at which
+the registers see the synchronized reset. The launch register takes the old
+value at that same edge, so the sample launched there is forced (the other
+lanes 0) with ``dac_marker`` at the old inactive level, and from the next edge
+``dac_marker`` is 0 until CTRL is written again.
 
 East edge pin order, north to south, chosen for the PHY so that the lanes of
 each component stand together and ``clk_fwd`` sits at the centre:
