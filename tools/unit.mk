@@ -37,6 +37,8 @@ unit-fifo-flush:
 # sequential equivalence of sign-off's surviving mutants with the RTL, one patch each. A proof takes the whole
 # block unless a unit is named below: a unit's inputs are left free, so its equivalence holds at the block's ports.
 MUTANT_PATCH_DIR ?= tests/mutants
+# the RTL that the mutants patch: a folder named rtl, such as build/release-1.3/rtl for release 1.3
+MUTANT_RTL ?= rtl
 MUTANT_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_NAMES ?= $(patsubst $(MUTANT_PATCH_DIR)/%.patch,%,$(wildcard $(MUTANT_PATCH_DIR)/*.patch))
 MUTANT_BUDGET ?= 900
@@ -94,7 +96,7 @@ $(MUTANT_DIR)/%.result: $(MUTANT_PATCH_DIR)/%.patch unit-force
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: $(MUTANT_BUDGET)"; } > $(MUTANT_DIR)/$*/job.yaml
 	@status=0; verdict=""; work=$$(realpath $(MUTANT_DIR)/$*); \
-	{ cp -r rtl $$work/golden/ && cp -r rtl $$work/mutant/ && \
+	{ cp -r $(MUTANT_RTL) $$work/golden/ && cp -r $(MUTANT_RTL) $$work/mutant/ && \
 	  patch -s -d $$work/mutant -p1 < $< && \
 	  (cd $$work/golden && $(SYNTH) ref --top $(call mutant_setting,TOP,$*,$(TOP)) \
 	      $(addprefix --lib ,$(call mutant_libs,$*)) -o ../in/golden.v --findings ../in/golden.findings \
