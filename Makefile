@@ -358,7 +358,7 @@ pin-table:
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
 OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3,$(RELEASE)),spares) \
-              $(if $(filter 1.3,$(RELEASE)),metal-fix) \
+              $(if $(filter 1.3,$(RELEASE)),metal-fix undecided) \
               $(OLD_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)
@@ -385,7 +385,7 @@ LANE_WINDOW := 35
 # the release's own target for the lanes, inside that window
 LANE_TARGET := $(LANE_TARGET.$(RELEASE))
 
-.PHONY: own-checks $(OWN_CHECKS:%=own-%) own-metal-fix
+.PHONY: own-checks $(OWN_CHECKS:%=own-%) own-metal-fix own-undecided
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -499,6 +499,18 @@ own-metal-fix:
 	    --report $(OWN_DIR)/metal-fix.txt > $(OWN_DIR)/metal-fix.log 2>&1 || status=$$?; \
 	    echo $$status > $(OWN_DIR)/metal-fix.status
 	$(call own_result,metal-fix)
+
+# registers whose next states sign-off's equivalence check leaves undecided, proved cone by cone between the
+# synthesized netlist of the patched RTL and the final netlist, with scan held off (release 1.3)
+OWN_UNDECIDED_POINTS ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/equiv/points.txt
+OWN_UNDECIDED_BUDGET := 900
+own-undecided:
+	@mkdir -p $(OWN_DIR)/undecided
+	@status=0; python3 scripts/register_cones.py --golden $(SYNTH_NETLIST.1.3) --candidate $(OWN_NETLIST) \
+	    $(addprefix --lib ,$(OWN_CELL_LIBS)) --points $(OWN_UNDECIDED_POINTS) --work $(OWN_DIR)/undecided \
+	    --budget $(OWN_UNDECIDED_BUDGET) --threads 4 > $(OWN_DIR)/undecided.log 2>&1 || status=$$?; \
+	    echo $$status > $(OWN_DIR)/undecided.status
+	$(call own_result,undecided)
 
 # map of the spare clusters over the routed layout, each with the outline of its reach
 .PHONY: spare-map
