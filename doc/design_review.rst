@@ -154,6 +154,69 @@ Second review
        is checked against MINPER whenever any of them is written.
      - ``drift``, ``offset``
 
+Review of the release 1.3 fix
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new read terms ORed into the read-data register's D logic return
+       MARKER_LOW or REVISION on a write and survive a register port reset,
+       because ``select`` is never reset.
+     - high
+     - The terms are qualified by neither a write nor the port reset (a NAND2
+       of ``access_we`` and the synchronized port reset, both inverted) and
+       join after the read mux, in the RTL patch as in the fix.
+     - ``tables`` (CTRL and ID writes return 0 after a non-zero read),
+       ``rst_cfg`` (ID read, port reset, ``cfg_rdata`` 0); equiv and rtl
+       (run r28)
+   * - E2
+     - A MARKER_LOW flop behind the config clock gate reloads on HORIZON and
+       STAGE_HI writes and 64-bit table reads.
+     - high
+     - A spare SDFHx1 of cluster 08 on its clk_core leaf as it stands, with
+       its next state rebuilt every cycle by a NOR2 hold term and an AOI22
+       from ``register_write[CTRL]`` and the core reset.
+     - ``tables`` (HORIZON, STAGE_HI and a TAPS read while running with
+       MARKER_LOW = 1, every marker sample checked), ``rst_seq``
+   * - E3
+     - An inversion before the launch register's forcing shows an active-low
+       marker on every sample of a stopped block.
+     - high
+     - The XOR sits on the launch register's D net, after the stopped and
+       reset forcing; a stopped block drives MARKER_LOW.
+     - ``tables`` (before start and running, both polarities), ``rst_core``
+       (the one-sample tail and the clear at a core reset)
+   * - E4
+     - Taking the XOR from the east edge cluster, or splitting the marker
+       register's output, which also feeds a scan input, reroutes launch or
+       clock nets and moves the lanes.
+     - medium
+     - The XOR splits the launch register's D net, which has one load, at
+       its far end (cluster 13, the shortest detour from the forcing gate);
+       the launch registers, port buffers, clk_fwd and clock nets keep their
+       wires.
+     - ``make own-metal-fix`` (26 nets, no protected net), lane table within
+       11.3 ps (run r28)
+   * - E5
+     - The spare and scan checks of release 1.2 fail on used spares, or
+       pass them unseen.
+     - medium
+     - The fix lists its spares and its scan insertion in
+       ``marker_eco.changes``; the spare check takes used spares out of the
+       reach, per kind, and the scan check expects the insertion with one
+       inversion more.
+     - ``make own-spares``, ``make own-scan``; bad inputs
+       ``tests/cases/spare_reconnected.py``,
+       ``tests/cases/scan_spare_inserted.py``
+
 Weaknesses of the testbench
 ---------------------------
 
@@ -224,3 +287,21 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        verdict line is printed first, so such a run still fails as it
        should; the abort is left in the bench as it stands.
 
+   * - The edge at which a CTRL write sets MARKER_LOW (release 1.3).
+     - The ports show only the window from the rise of ``cfg_req`` to the
+       rise of ``cfg_ack``, about 23 ns, so the bench accepts either
+       polarity inside it. A fix that applied the polarity up to about 13
+       cycles late would pass; one 40 cycles late fails ``tables``.
+   * - A CTRL write held across a core reset, and one abandoned by a
+       register port reset (release 1.3).
+     - Not applied. Such a write would leave the bench's window open, and
+       either polarity would then be accepted.
+   * - The ``clk_cfg`` edge by which ``cfg_rdata`` is 0 after a register
+       port reset.
+     - The interface document gives none; the bench checks it at the release
+       of a 21 ns reset.
+   * - The reach of single spare kinds after a metal fix (release 1.3).
+     - Every cluster holds one XOR2 and one AO22, and all but one cluster are
+       the only holder of them for some cells, so a fix that uses one
+       opens a gap in that kind's reach. The fix of release 1.3 avoided both
+       where that happened (run r28); a later fix may not be able to.

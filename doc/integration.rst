@@ -42,10 +42,11 @@ Views
 -----
 
 ``make views`` writes the hand-off set into ``build/views/`` from the routed
-layout of release 1.2 and checks it (``RELEASE=1.0`` or ``1.1`` for the older
-layouts, into ``build/views-1.0/`` or ``build/views-1.1/``). ``make readback`` then times the views under a top with two copies
-(runs r15 for release 1.0, r20 for release 1.1, r23 for release 1.2), within
-0.5 ps of flat timing once the known terms are counted.
+layout of release 1.3 and checks it (``RELEASE=1.0``, ``1.1`` or ``1.2`` for
+the older layouts, into ``build/views-1.0/`` and so on). ``make readback``
+then times the views under a top with two copies (runs r15 for release 1.0,
+r20 for release 1.1, r23 for release 1.2, r29 for release 1.3), within 0.6 ps
+of flat timing once the known terms are counted.
 
 ===========================  ======================================================
 file                         content
@@ -116,10 +117,11 @@ Lanes and clk_fwd
 -----------------
 
 The specification's window is 35 ps either side of the rising edge of
-``clk_fwd`` at the block's pins, at SS and FF. Release 1.2 holds every lane
-and the marker within 12 ps of that edge: the lane table (document Lane
-timing at the pins) gives each lane's offset, -11.3 to +11.1 ps at SS and
--5.1 to +9.9 ps at FF (run r23). Release 1.1 read -11.7 to +11.4 ps at SS
+``clk_fwd`` at the block's pins, at SS and FF. Releases 1.2 and 1.3 hold
+every lane and the marker within 12 ps of that edge: the lane table (document
+Lane timing at the pins) gives each lane's offset, -11.3 to +11.1 ps at SS and
+-5.1 to +9.9 ps at FF (runs r23, r29; the fix of 1.3 moved single offsets by
+0.1 ps and kept the launch cells and their wires). Release 1.1 read -11.7 to +11.4 ps at SS
 (runs r20, r22) and release 1.0 -15.9 to +17.4 ps (run r19). The lanes leave
 from SDFHx4 SLVT launch registers on one clock leaf, each through a BUFx5
 SLVT port buffer; ``clk_fwd`` leaves the same leaf through an ICGx1, a BUFx2

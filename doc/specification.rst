@@ -485,7 +485,11 @@ is clocked as it stands and its clock needs no rewiring. The flops are not
 don't-touch, because the tree builder must connect their clock pins. They are
 not in scan chains: D, SI and SE are tied low, so they capture 0 in both
 modes, and the scan check confirms that each one stays off the chains with
-its scan enable on its cluster's low tie.
+its scan enable on its cluster's low tie. A metal fix lists the spares it
+takes and any scan insertion in its changes file; the spare check then holds
+the other spares to these rules and measures the reach per kind from clusters
+that still hold a free cell of it, and the scan check expects each insertion
+with one stage and one inversion more.
 
 A metal-only fix clocks a spare flop as follows:
 

@@ -26,3 +26,5 @@ r24,2026-12-23,5ccb920,metal-only trial,,,,0,0,9668,66753,inverter pair of spare
 r25,2026-12-23,00cbe0f,DRC draws,,,,,0,,,release 1.2 layout: 11 sign-off drc draws read 190 of 270 windows with 0 violations; the flow's deck on the other 80 passes once the window check reads the tie cells' LIG.LISD.S.7 by its name
 r26,2026-12-23,00cbe0f,release,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: clean-checkout make signoff builds all three layouts; SIGNOFF PASS of pgen_spares and --release; own checks pass; 1.0 and 1.1 DEFs rebuilt byte for byte
 r27,2026-12-23,17a071f,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff RELEASE=1.1 and RELEASE=1.0 beside release 1.2: SIGNOFF PASS of pgen_eco and pgen; 1.0's own checks first read 1.1's views and failed, views of older releases now go to folders of their own
+r28,2026-12-23,3d5f2bc,metal-only fix,+0.0370,0,+0.0161,0,0,9668,66753,release 1.3: MARKER_LOW and REVISION from 9 spares of clusters 08 13 16; 26 nets rewired on M2-M4 with no wire destroyed; masks V1-M4; 7 attempts (wires destroyed changed masks up to M7; single XOR2/AO22 of a cluster left cells out of reach; AO22 from afar -64 ps)
+r29,2026-12-23,113e6e0,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.3: SIGNOFF OPEN of pgen_marker, 28 passed; equiv leaves 152 multiplier registers undecided (patience 3 and 8), proved by own-undecided; own checks pass; 1.0 1.1 1.2 DEFs rebuilt byte for byte; recorded

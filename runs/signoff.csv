@@ -41,6 +41,27 @@ pgen_eco,setup_slack_ns,0.015565
 pgen_eco,synth_cells,56960
 pgen_eco,timed_endpoints,40848
 pgen_eco,wire_length_um,429816
+pgen_marker,bench_cycles,38529
+pgen_marker,bench_drift_issued_events,2905
+pgen_marker,bench_drift_late_events,586
+pgen_marker,bench_events_per_kcycle,250
+pgen_marker,bench_late_events,0
+pgen_marker,bench_traffic_from_ns,12917
+pgen_marker,bench_traffic_to_ns,34196
+pgen_marker,cell_area_um2,9668.11
+pgen_marker,core_area_um2,22993.4
+pgen_marker,die_area_um2,24328
+pgen_marker,excepted_endpoints,474
+pgen_marker,exceptions,14
+pgen_marker,hold_slack_ns,0.015766
+pgen_marker,max_delays_ns,0.8888
+pgen_marker,multicycles,-1
+pgen_marker,period_ns,0.8888
+pgen_marker,power_mw,50.1545
+pgen_marker,setup_slack_ns,0.01584
+pgen_marker,synth_cells,57004
+pgen_marker,timed_endpoints,40852
+pgen_marker,wire_length_um,430953
 pgen_spares,bench_cycles,38529
 pgen_spares,bench_drift_issued_events,2905
 pgen_spares,bench_drift_late_events,586

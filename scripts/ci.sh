@@ -40,7 +40,7 @@ step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
-step "spare clusters of the placed design" make own-spares OWN_DEF=build/flow-1.2/9_detail_place.def
+step "spare clusters of the placed design" make own-spares RELEASE=1.2 OWN_DEF=build/flow-1.2/9_detail_place.def
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"
