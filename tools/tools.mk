@@ -25,15 +25,15 @@ PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.metal_trial := $(PNR_CHECKS.13_final)
 PNR_CHECKS.marker_eco := $(PNR_CHECKS.13_final)
 
-# synthesis
+# synthesis of releases 1.0 to 1.2, from the copy of the sources with the fix reversed
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(BASE_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^ERROR' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
-# synthesis of the patched RTL of release 1.3
+# synthesis of the tree's RTL, release 1.3
 $(SYNTH_NETLIST.1.3): $(SYNTH_DIR.1.3)/inputs.sha
-	SYNTH_DIR=$(SYNTH_DIR.1.3) DESIGN_FILES="$(PATCHED_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR.1.3)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR.1.3) DESIGN_FILES="$(RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR.1.3)/synth.log 2>&1 \
 	    || { grep -E '^ERROR' $(SYNTH_DIR.1.3)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR.1.3)/synth.log || true
 
@@ -69,12 +69,13 @@ $(FLOW_DIR)/marker_eco.odb: $(FLOW_DIR)/marker_eco.sha
 	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/marker_eco.log $(FLOW_DIR)/marker_eco.run.tcl > /dev/null \
 	    || { tail -25 $(FLOW_DIR)/logs/marker_eco.log; exit 1; }
 
-# equivalence of the stitched netlist with the RTL, scan held off and scan_out taken off both sides
-equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST)
+# equivalence of the stitched netlist with the RTL of releases 1.0 to 1.2, which the base layers hold, scan held off
+# and scan_out taken off both sides
+equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST) $(BASE_DESIGN)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-	    --findings $(EQUIV_DIR)/in/findings.txt --remove-port scan_out $(RTL) 2> $(EQUIV_DIR)/ref.log
+	    --findings $(EQUIV_DIR)/in/findings.txt --remove-port scan_out $(BASE_RTL) 2> $(EQUIV_DIR)/ref.log
 	sed -e '1,/);/{/^ *scan_out,$$/d;s/,\( *\)scan_out);/);/}' \
 	    -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
 	    $(FLOW_DIR)/8_scan_stitch.v > $(EQUIV_DIR)/in/net.v
