@@ -27,7 +27,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # releases: 1.0 is the routed layout of the flow (13_final); 1.1 is the lane window ECO on that layout (lane_eco),
 # signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2 is a new layout
 # of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3, the default,
-# is a functional metal-only ECO on the spares of 1.2 (marker_eco), from RTL, bench and model patched in eco/
+# is a functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
 RELEASE ?= 1.3
 CURRENT_RELEASE := 1.3
 LAYOUT.1.0 := 13_final
@@ -84,7 +84,8 @@ stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call 
 previous = $(lastword $(call stages_before,$(1),$(STAGES)))
 STAGE_COMMON := flow/open.tcl flow/settings/common.tcl $(SDC_FUNC)
 CORNER_COMMON := flow/open_corners.tcl flow/settings/common.tcl flow/settings/corners.tcl flow/report_timing.tcl $(SDC_FUNC)
-inputs.synth := design.json $(RTL) tools/synth.tcl $(SDC_FUNC)
+# the synthesis of releases 1.0 to 1.2, from the copy of the sources with the fix reversed
+inputs.synth = $(BASE_DESIGN) tools/synth.tcl $(SDC_FUNC)
 inputs.1_floorplan := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC_FUNC)
 inputs.2_macros := $(FLOW_DIR)/1_floorplan.odb flow/2_macros.tcl flow/settings/macros.tcl $(STAGE_COMMON)
 inputs.3_pins := $(FLOW_DIR)/2_macros.odb flow/3_pins.tcl flow/settings/pins.tcl $(STAGE_COMMON)
@@ -119,42 +120,43 @@ inputs.14_eco := $(FLOW_DIR)/13_final.odb flow/14_eco.tcl flow/flow_constraints.
                  flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
                  flow/settings/eco.tcl $(CORNER_COMMON) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
-# release 1.3: copies of the RTL, bench and model with the patches of eco/, their synthesis, and the metal-only ECO
-# that builds the patch from spares on the routed layout of release 1.2. The nets that the ECO joins are found by
-# their function over registers named as in the RTL.
-PATCHED_DIR := $(BUILD)/release-1.3
+# release 1.3 is the tree: its RTL and bench carry the fix of eco/, and their synthesis is the reference of the
+# metal-only ECO that builds the fix from spares on the routed layout of release 1.2. The nets that the ECO joins are
+# found by their function over registers named as in the RTL. Releases 1.0 to 1.2 are built from a copy of the
+# sources with the patches of eco/ reversed, which make writes into build/release-1.2 with its design file.
+BASE_DIR := $(BUILD)/release-1.2
 # the model needs no patch: the bench applies MARKER_LOW to the model's frame marker
 PATCHES := eco/marker_low_rtl.patch eco/marker_low_bench.patch
-PATCHED_DESIGN := $(PATCHED_DIR)/design.json
-PATCHED_RTL := $(RTL:%=$(PATCHED_DIR)/%)
+BASE_DESIGN := $(BASE_DIR)/design.json
+BASE_RTL := $(RTL:%=$(BASE_DIR)/%)
 SYNTH_DIR.1.3 := $(BUILD)/synth-1.3
 SYNTH_NETLIST.1.3 := $(SYNTH_DIR.1.3)/$(TOP).v
-inputs.synth-1.3 := $(PATCHED_DESIGN) tools/synth.tcl $(SDC_FUNC)
+inputs.synth-1.3 := design.json $(RTL) tools/synth.tcl $(SDC_FUNC)
 ECO_NETS := $(FLOW_DIR)/marker_eco_nets.tcl
 ECO_CHANGES := $(FLOW_DIR)/marker_eco.changes
 inputs.marker_eco := $(FLOW_DIR)/13_final.odb $(ECO_NETS) eco/marker_low.tcl flow/flow_constraints.tcl \
                      flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl \
                      flow/settings/final.tcl flow/settings/spares.tcl $(CORNER_COMMON)
 
-.PHONY: patched synth-1.3 marker-eco
-patched: $(PATCHED_DESIGN)
+.PHONY: base synth-1.3 marker-eco
+base: $(BASE_DESIGN)
 
 synth-1.3: $(SYNTH_NETLIST.1.3)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR.1.3)/results.txt
 
 marker-eco: $(FLOW_DIR)/marker_eco.odb
 
-$(PATCHED_DESIGN): design.json $(RTL) $(wildcard rtl/sim/*.sv) tb/pgen_tb.sv model/pgen_model.sv $(PATCHES) \
+$(BASE_DESIGN): design.json $(RTL) $(wildcard rtl/sim/*.sv) tb/pgen_tb.sv model/pgen_model.sv $(PATCHES) \
         scripts/patched_design.py
-	rm -rf $(PATCHED_DIR)
-	mkdir -p $(PATCHED_DIR)
-	cp -r rtl tb model $(PATCHED_DIR)/
-	for patch in $(PATCHES); do patch -s -d $(PATCHED_DIR) -p1 --no-backup-if-mismatch < $$patch; done
-	python3 scripts/patched_design.py --design design.json --prefix $(PATCHED_DIR) --output $@
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)
+	cp -r rtl tb model $(BASE_DIR)/
+	for patch in $(PATCHES); do patch -s -R -d $(BASE_DIR) -p1 --no-backup-if-mismatch < $$patch; done
+	python3 scripts/patched_design.py --design design.json --prefix $(BASE_DIR) --output $@
 
 $(SYNTH_DIR.1.3)/inputs.sha: $(inputs.synth-1.3) FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(PATCHED_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 
 $(ECO_NETS): $(FLOW_DIR)/13_final.odb scripts/eco_nets.py eco/marker_low_nets.txt
@@ -198,7 +200,9 @@ $(BUILD)/$(TOP)_placed.png: $(FLOW_DIR)/9_detail_place.odb scripts/layout_pictur
 
 # content stamps: a stage runs again only when the sums of its inputs, or the settings passed to it, change
 $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
-	$(stamp)
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(BASE_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 
 $(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/metal_trial.sha $(FLOW_DIR)/marker_eco.sha: \
         $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
@@ -222,6 +226,13 @@ MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(PLATFORM_DIR)
 $(FINAL_GDS): $(FLOW_DIR)/$(LAYOUT).odb scripts/merge_gds.py
 	$(call MERGE_GDS,$(FINAL_DEF),$@) > $(FLOW_DIR)/logs/gds.log
 	@cat $(FLOW_DIR)/logs/gds.log
+
+# release 1.3 compares its GDS with that of release 1.2, in the same folder
+ifeq ($(RELEASE),1.3)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_final.odb scripts/merge_gds.py
+	$(call MERGE_GDS,$(FLOW_DIR)/13_final.def,$@) > $(FLOW_DIR)/logs/gds_1.2.log
+	@cat $(FLOW_DIR)/logs/gds_1.2.log
+endif
 
 # metal-only trial on the spares of release 1.2, not released: judged against the routed layout it starts from
 # by sign-off's frozen check with base layers kept
@@ -332,7 +343,14 @@ $(BUILD)/$(TOP)_routed$(RELEASE_SUFFIX).png: $(FLOW_DIR)/$(LAYOUT).odb scripts/l
 
 # the whole sign-off, then the project's own checks; either failing fails the target
 SIGNOFF_CORES := 8
-signoff: $(FINAL_GDS) views routed-picture $(if $(filter 1.2 1.3,$(RELEASE)),old-releases)
+# every file that the release's configuration and own checks read: the design file and synthesis that the
+# configuration names, the layout, GDS and views, the older releases' layouts, and for release 1.3 the routed
+# layout and GDS of release 1.2 that the fix starts from
+SIGNOFF_INPUTS.1.0 := $(BASE_DESIGN) $(SYNTH_NETLIST)
+SIGNOFF_INPUTS.1.1 := $(SIGNOFF_INPUTS.1.0)
+SIGNOFF_INPUTS.1.2 := $(SIGNOFF_INPUTS.1.0)
+SIGNOFF_INPUTS.1.3 := design.json $(RTL) $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/13_final.odb $(BUILD)/flow-1.2/final.gds
+signoff: $(FINAL_GDS) views routed-picture old-releases $(SIGNOFF_INPUTS.$(RELEASE))
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml $(if $(filter 1.0,$(RELEASE)),-D layout=$(LAYOUT)) \
 	    -j $(SIGNOFF_CORES) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
@@ -468,7 +486,7 @@ own-lane-table:
 	        LANE_OFFSETS=$(OWN_DIR)/lanes_SS.txt sta -no_init -exit scripts/lane_table.tcl && \
 	    CHECK_NETLIST=$(OWN_NETLIST) CHECK_SPEF=$(OWN_SPEF_FF) CHECK_LIBS="$(OWN_FAST_LIBS)" CHECK_CORNER=FF \
 	        LANE_OFFSETS=$(OWN_DIR)/lanes_FF.txt sta -no_init -exit scripts/lane_table.tcl && \
-	    python3 scripts/lane_table.py --window $(LANE_WINDOW) --target $(LANE_TARGET) --output $(OWN_LANE_DOC) \
+	    python3 scripts/lane_table.py --window $(LANE_WINDOW) --target $(LANE_TARGET) --output $(OWN_LANE_DOC) --layout $(OWN_DEF) \
 	        SS=$(OWN_DIR)/lanes_SS.txt FF=$(OWN_DIR)/lanes_FF.txt; \
 	} > $(OWN_DIR)/lane-table.log 2>&1 || status=$$?; echo $$status > $(OWN_DIR)/lane-table.status
 	$(call own_result,lane-table)
@@ -490,7 +508,7 @@ START_DEF := $(BUILD)/flow-1.2/13_final.def
 START_GDS := $(BUILD)/flow-1.2/final.gds
 METAL_FIX_CELLS_MAX := 14
 METAL_FIX_TOP_METAL := M4
-own-metal-fix:
+own-metal-fix: $(FINAL_GDS) $(START_GDS)
 	@mkdir -p $(OWN_DIR)
 	@status=0; $(PYTHON_EXE) scripts/metal_fix_check.py --start-def $(START_DEF) --def $(FINAL_DEF) \
 	    --start-gds $(START_GDS) --gds $(FINAL_GDS) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -504,7 +522,14 @@ own-metal-fix:
 # synthesized netlist of the patched RTL and the final netlist, with scan held off (release 1.3)
 OWN_UNDECIDED_POINTS ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/equiv/points.txt
 OWN_UNDECIDED_BUDGET := 900
-own-undecided:
+# the points come from the whole sign-off run, which writes them before the own checks; without one, sign-off's
+# equiv check alone writes them into the same folder
+ifeq ($(RELEASE),1.3)
+$(OWN_UNDECIDED_POINTS): | $(SIGNOFF_INPUTS.1.3) $(FINAL_GDS)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SIGNOFF_CONFIG) || true
+	@test -f $@ || { echo "FAIL undecided: sign-off's equiv check wrote no $@"; exit 1; }
+endif
+own-undecided: $(SYNTH_NETLIST.1.3) $(OWN_UNDECIDED_POINTS)
 	@mkdir -p $(OWN_DIR)/undecided
 	@status=0; python3 scripts/register_cones.py --golden $(SYNTH_NETLIST.1.3) --candidate $(OWN_NETLIST) \
 	    $(addprefix --lib ,$(OWN_CELL_LIBS)) --points $(OWN_UNDECIDED_POINTS) --work $(OWN_DIR)/undecided \

@@ -12,7 +12,8 @@ drops into the same place. Release 1.3 changes the function of release 1.2
 in the metal and via layers alone (run r28): it adds ``CTRL.MARKER_LOW``,
 which sets the polarity of ``dac_marker``, and ``ID.REVISION``. Its cells,
 their places, the outline, the pins and every layer from the wells up to M1
-are those of release 1.2.
+are those of release 1.2. The source tree holds release 1.3; the RTL and bench
+of the older releases are rebuilt from it by reversing the fix's patches.
 
 Release 1.3
 -----------

@@ -4,6 +4,8 @@ Ylivieska-PGEN interface
 This document specifies what is seen at the ports of Ylivieska-PGEN: the
 pins, the scenario stream, the register port, the registers and the resets.
 The function behind them is given in the Ylivieska-PGEN specification.
+It describes release 1.3, which the source tree holds; where a field is new
+in 1.3, the text says so.
 
 Ports
 -----

@@ -131,6 +131,7 @@ module pgen
   logic [13:0] sum_q;
   logic        marker;
   logic        fwd_enable;
+  logic        marker_low;
 
   // register port
   logic        cfg_req_level;
@@ -398,6 +399,7 @@ module pgen
     .sum_i(sum_i),
     .sum_q(sum_q),
     .marker(marker),
+    .marker_low(marker_low),
     .dac_i(dac_i),
     .dac_q(dac_q),
     .dac_marker(dac_marker),
@@ -451,6 +453,7 @@ module pgen
     .now(now),
     .horizon(horizon),
     .fwd_enable(fwd_enable),
+    .marker_low(marker_low),
     .now_write(now_write),
     .now_value(now_value),
     .tbl_gen_req(tbl_gen_req),

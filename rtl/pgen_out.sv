@@ -7,6 +7,7 @@ module pgen_out (
   input  logic signed [13:0] sum_i,
   input  logic signed [13:0] sum_q,
   input  logic marker,
+  input  logic marker_low,
   output logic signed [13:0] dac_i,
   output logic signed [13:0] dac_q,
   output logic dac_marker,
@@ -17,6 +18,7 @@ module pgen_out (
   logic [13:0] launch_i_n;
   logic [13:0] launch_q_n;
   logic launch_marker_n;
+  logic marker_forced_n;
 
   // launch registers
   // The registers hold the complement, because the scan flop has only an
@@ -25,12 +27,18 @@ module pgen_out (
     if (rst || !running) begin
       launch_i_n <= '1;
       launch_q_n <= '1;
-      launch_marker_n <= 1'b1;
     end else begin
       launch_i_n <= ~sum_i;
       launch_q_n <= ~sum_q;
-      launch_marker_n <= ~marker;
     end
+  end
+
+  // the polarity applies after the forcing, so a stopped block drives the
+  // marker's inactive level
+  assign marker_forced_n = (rst || !running) ? 1'b1 : ~marker;
+
+  always_ff @(posedge clk) begin
+    launch_marker_n <= marker_forced_n ^ marker_low;
   end
 
   assign dac_i = ~launch_i_n;

@@ -30,6 +30,7 @@ module pgen_regs #(
 
   output logic [7:0]                  horizon,
   output logic                        fwd_enable,
+  output logic                        marker_low,
   output logic                        now_write,
   output logic [23:0]                 now_value,
 
@@ -53,6 +54,7 @@ module pgen_regs #(
   localparam int REGISTERS = 9;
   localparam int COUNT_BITS = $clog2(NUM_VOICES + 1);
   localparam logic [31:0] ID_VALUE = 32'h5047_0000 | 32'(NUM_VOICES);
+  localparam logic [3:0] REVISION = 4'd1;
 
   localparam int ID = 0;
   localparam int CTRL = 1;
@@ -97,6 +99,7 @@ module pgen_regs #(
   logic                    effect;
   logic [31:0]             effect_rdata;
   logic [31:0]             register_rdata;
+  logic [31:0]             revision_rdata;
   logic                    rdata_clk;
 
   logic                    table_clk;
@@ -104,6 +107,7 @@ module pgen_regs #(
   logic                    config_load;
   logic [31:0]             stage_hi;
   logic                    ctrl_fwd_enable;
+  logic                    ctrl_marker_low;
   logic [7:0]              horizon_value;
 
   logic [5:0]              error_bits;
@@ -180,7 +184,7 @@ module pgen_regs #(
     if (rst_port) begin
       core_rdata <= 32'd0;
     end else begin
-      core_rdata <= effect_rdata;
+      core_rdata <= effect_rdata | revision_rdata;
     end
   end
 
@@ -327,6 +331,18 @@ module pgen_regs #(
     end
   end
 
+  // fields added in release 1.3 join after the read mux, as in the metal fix
+  // that made them, and a write still returns 0
+  always_comb begin
+    revision_rdata = '0;
+    if (select[ID] && !access_we) begin
+      revision_rdata[7:4] = REVISION;
+    end
+    if (select[CTRL] && !access_we) begin
+      revision_rdata[1] = ctrl_marker_low;
+    end
+  end
+
   assign effect = register_effect | table_done;
 
   always_comb begin
@@ -370,7 +386,18 @@ module pgen_regs #(
     end
   end
 
+  // held outside the config clock gate, which other writes and table reads
+  // also open
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_marker_low <= 1'b0;
+    end else if (register_write[CTRL]) begin
+      ctrl_marker_low <= access_wdata[1];
+    end
+  end
+
   assign fwd_enable = ctrl_fwd_enable;
+  assign marker_low = ctrl_marker_low;
   assign horizon = horizon_value;
 
   // time base preset, refused while running

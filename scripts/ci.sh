@@ -28,11 +28,12 @@ verdict() {
     python3 -c "import json,sys; v=json.load(open(sys.argv[1]))['verdict']; print('verdict', v); sys.exit(0 if v in sys.argv[2].split(',') else 1)" "$report" "$wanted"
 }
 
-step "sign-off of the sources and the bench" signoff run signoff/pgen.toml --only "$CI_CHECKS"
-step "patched sources of release 1.3" make patched
-step "sign-off of the release 1.3 sources and bench" \
+step "sign-off of the sources and the bench (release 1.3)" \
     signoff run signoff/pgen_marker.toml --only "$CI_CHECKS" --out build/signoff/pgen_marker_ci
-for config in pgen_eco pgen_spares pgen_metal_trial pgen_marker; do
+step "sources of releases 1.0 to 1.2, the fix reversed" make base
+step "sign-off of the release 1.2 sources and bench" \
+    signoff run signoff/pgen_spares.toml --only "$CI_CHECKS" --out build/signoff/pgen_spares_ci
+for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250.limits; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
 step "stream FIFO flush unit test" make unit-fifo-flush

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-import subprocess
+import hashlib
 import sys
 import textwrap
 
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--window", type=float, required=True, help="the specification's window, in ps")
     parser.add_argument("--target", type=float, help="the release's own bound inside the window (default: the window)")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--layout", required=True, help="the routed DEF that the netlist and parasitics come from")
     parser.add_argument("corners", nargs="+", help="CORNER=FILE")
     args = parser.parse_args()
     bound = args.window if args.target is None else args.target
@@ -53,7 +54,12 @@ def main():
         print(f"FAIL lane table: {problem}")
         sys.exit(1)
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    try:
+        with open(args.layout, "rb") as file:
+            layout_sum = hashlib.sha256(file.read()).hexdigest()[:12]
+    except OSError as problem:
+        print(f"FAIL lane table: {problem}")
+        sys.exit(1)
     header = corners[0][1]
     parasitics = ", ".join(f"{corner} {info['parasitics']}" for corner, info, _ in corners)
     outside = []
@@ -73,8 +79,8 @@ def main():
     total = len(COLUMNS) * len(LANES) * len(corners)
     where = "the window" if bound == args.window else f"+-{bound:g} ps"
     verdict = f"Every offset lies inside {where}" if not outside else f"{len(outside)} of the {total} offsets lie outside {where}"
-    source = (f"The figures come from ``scripts/lane_table.tcl`` on ``{header['netlist']}`` at commit "
-              f"{commit or 'unknown'}, with parasitics {parasitics}. {verdict}, and the largest is {worst:.1f} ps.")
+    source = (f"The figures come from ``scripts/lane_table.tcl`` on ``{header['netlist']}`` of the routed "
+              f"DEF with SHA-256 {layout_sum}, with parasitics {parasitics}. {verdict}, and the largest is {worst:.1f} ps.")
     target = "" if bound == args.window else f", and this release holds them within {bound:g} ps"
     intro = textwrap.fill(
         f"Each lane of the DAC port changes within {args.window:g} ps of the rising edge of ``clk_fwd`` at the "

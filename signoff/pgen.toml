@@ -1,5 +1,6 @@
 include = "signoff/pgen.limits.toml"
-design = "design.json"
+# the sources of releases 1.0 to 1.2: the tree with the fix of eco/ reversed, which make writes (make base)
+design = "build/release-1.2/design.json"
 patience = 3
 
 # the routed layout: 13_final, or 14_eco after a timing ECO (make LAYOUT=14_eco signoff)

@@ -2,7 +2,8 @@
 # one net beside their cluster. The same locked limits; modes, ports, memories, scan and crossings as in
 # signoff/pgen.toml, which signs off release 1.0.
 include = "signoff/pgen.limits.toml"
-design = "design.json"
+# the sources of releases 1.0 to 1.2: the tree with the fix of eco/ reversed, which make writes (make base)
+design = "build/release-1.2/design.json"
 patience = 3
 
 # the release 1.2 flow folder, which holds both the start layout and the trial
