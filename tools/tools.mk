@@ -25,9 +25,9 @@ PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.metal_trial := $(PNR_CHECKS.13_final)
 PNR_CHECKS.marker_eco := $(PNR_CHECKS.13_final)
 
-# synthesis of releases 1.0 to 1.2, from the copy of the sources with the fix reversed
+# synthesis of the release's layout: the copy of the sources with the fix reversed for 1.0 to 1.3, the tree for 2.0
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(BASE_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(SYNTH_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^ERROR' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
@@ -69,13 +69,13 @@ $(FLOW_DIR)/marker_eco.odb: $(FLOW_DIR)/marker_eco.sha
 	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/marker_eco.log $(FLOW_DIR)/marker_eco.run.tcl > /dev/null \
 	    || { tail -25 $(FLOW_DIR)/logs/marker_eco.log; exit 1; }
 
-# equivalence of the stitched netlist with the RTL of releases 1.0 to 1.2, which the base layers hold, scan held off
+# equivalence of the stitched netlist with the RTL that its synthesis read, scan held off
 # and scan_out taken off both sides
-equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST) $(BASE_DESIGN)
+equivalence: $(FLOW_DIR)/8_scan_stitch.odb $(SYNTH_NETLIST) $(SYNTH_DESIGN)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-	    --findings $(EQUIV_DIR)/in/findings.txt --remove-port scan_out $(BASE_RTL) 2> $(EQUIV_DIR)/ref.log
+	    --findings $(EQUIV_DIR)/in/findings.txt --remove-port scan_out $(SYNTH_RTL) 2> $(EQUIV_DIR)/ref.log
 	sed -e '1,/);/{/^ *scan_out,$$/d;s/,\( *\)scan_out);/);/}' \
 	    -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
 	    $(FLOW_DIR)/8_scan_stitch.v > $(EQUIV_DIR)/in/net.v
@@ -122,3 +122,20 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_%_refer
 PNR_SESSION = printf 'check_run {clocked}\nsource %s\n' $(1) > $(basename $(2)).run.tcl && \
     env $(3) $(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(2) $(basename $(2)).run.tcl > /dev/null \
     || { tail -25 $(2); exit 1; }
+
+# setup endpoints with negative slack at the slow corner, by class of the design and kind of pin, at a stage of the
+# release's flow (CLASS_STAGE; synth for the synthesized netlist without wires), with the constraints of a speed
+# grade (CLASS_SPEED, 1125 or 1250; the release's own by default). The session ends on the clocked check alone,
+# since it is run on designs that miss setup.
+CLASS_SPEED ?= $(SPEED)
+CLASS_STAGE ?= 9_detail_place
+CLASS_INPUT = $(if $(filter synth,$(CLASS_STAGE)),$(SYNTH_NETLIST),$(FLOW_DIR)/$(CLASS_STAGE).odb)
+CLASS_PARASITICS ?= $(if $(filter synth,$(CLASS_STAGE)),none,placement)
+CLASS_OUT ?= $(BUILD)/endpoints/$(RELEASE)_$(CLASS_STAGE)_$(CLASS_SPEED).txt
+.PHONY: endpoint-classes
+endpoint-classes: $(CLASS_INPUT) scripts/endpoint_classes.tcl
+	@mkdir -p $(dir $(CLASS_OUT))
+	$(call PNR_SESSION,scripts/endpoint_classes.tcl,$(basename $(CLASS_OUT)).log,CLASS_DB=$(CLASS_INPUT) \
+	    CLASS_LIBS="$(SLOW_LIBS)" CLASS_SDC="$(SDC_FUNC.$(CLASS_SPEED))" CLASS_PARASITICS=$(CLASS_PARASITICS) \
+	    CLASS_OUT=$(CLASS_OUT))
+	@sed -n '/^# summary/,$$p' $(CLASS_OUT)
