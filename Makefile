@@ -7,7 +7,6 @@ SHELL := /bin/bash
 
 TOP := pgen
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equivalence
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -21,34 +20,52 @@ SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(s
 # the memories have a typical view only, which every corner takes
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
-SDC_FUNC := constraints/clocks_func.sdc constraints/electrical.sdc constraints/interfaces_func.sdc constraints/crossings.sdc
-SDC_SHIFT := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
-SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # releases: 1.0 is the routed layout of the flow (13_final); 1.1 is the lane window ECO on that layout (lane_eco),
 # signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2 is a new layout
 # of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3, the default,
 # is a functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
+# 2.0 is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own
 RELEASE ?= 1.3
 CURRENT_RELEASE := 1.3
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
 LAYOUT.1.2 := 13_final
 LAYOUT.1.3 := marker_eco
+LAYOUT.2.0 := 13_final
 FLOW_RELEASE.1.0 := 1.0
 FLOW_RELEASE.1.1 := 1.0
 FLOW_RELEASE.1.2 := 1.2
 FLOW_RELEASE.1.3 := 1.2
+FLOW_RELEASE.2.0 := 2.0
 SIGNOFF_CONFIG.1.0 := $(TOP)
 SIGNOFF_CONFIG.1.1 := $(TOP)_eco
 SIGNOFF_CONFIG.1.2 := $(TOP)_spares
 SIGNOFF_CONFIG.1.3 := $(TOP)_marker
+SIGNOFF_CONFIG.2.0 := $(TOP)_1250
 LANE_TARGET.1.0 := 35
 LANE_TARGET.1.1 := 12
 LANE_TARGET.1.2 := 12
 LANE_TARGET.1.3 := 12
+LANE_TARGET.2.0 := 12
 ifeq ($(LAYOUT.$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
 endif
+# constraints of the speed grade: clk_core at 1.125 GHz up to release 1.3, at 1.25 GHz from 2.0, where the clocks,
+# the crossings' bound and the clk_core scan ports' budget take their figures from constraints/speed_1250
+SPEED := $(if $(filter 2.0,$(RELEASE)),1250,1125)
+SDC_FUNC.1125 := constraints/clocks_func.sdc constraints/electrical.sdc constraints/interfaces_func.sdc constraints/crossings.sdc
+SDC_SHIFT.1125 := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc constraints/crossings.sdc
+SDC_FUNC.1250 := constraints/speed_1250/clocks_func.sdc constraints/electrical.sdc constraints/speed_1250/interfaces_func.sdc \
+                 constraints/speed_1250/crossings.sdc
+SDC_SHIFT.1250 := constraints/clocks_shift.sdc constraints/electrical.sdc constraints/interfaces_shift.sdc \
+                  constraints/speed_1250/crossings.sdc
+SDC_FUNC := $(SDC_FUNC.$(SPEED))
+SDC_SHIFT := $(SDC_SHIFT.$(SPEED))
+# synthesis: releases 1.0 to 1.3 take their layouts from that of the copy with the fix reversed (make base),
+# 2.0 from the tree's RTL at its own clock, with the design file of the speed grade
+DESIGN.2.0 := design_1250.json
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 2.0,$(RELEASE)),-2.0)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # the flow of a release, its folder and the routed layout that GDS, views and sign-off take
 FLOW_RELEASE := $(FLOW_RELEASE.$(RELEASE))
 FLOW_DIR := $(BUILD)/$(if $(filter 1.0,$(FLOW_RELEASE)),flow,flow-$(FLOW_RELEASE))
@@ -62,10 +79,12 @@ OLD_RELEASES.1.0 := 1.0 1.1
 OLD_RELEASES.1.1 := 1.0 1.1
 OLD_RELEASES.1.2 := 1.0 1.1
 OLD_RELEASES.1.3 := 1.0 1.1 1.2
+OLD_RELEASES.2.0 := 1.0 1.1 1.2 1.3
 OLD_RELEASES := $(OLD_RELEASES.$(RELEASE))
 RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
 RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
 RELEASE_DEF.1.2 := $(BUILD)/flow-1.2/13_final.def
+RELEASE_DEF.1.3 := $(BUILD)/flow-1.2/marker_eco.def
 # results that follow the release's layout have a folder or name of their own for the older releases, so that
 # switching RELEASE never leaves another release's views in their place
 RELEASE_SUFFIX := $(if $(filter-out $(CURRENT_RELEASE),$(RELEASE)),-$(RELEASE))
@@ -78,6 +97,8 @@ STAGES.1.0 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_pla
               10_cts 11_global_route 12_detail_route 13_final 14_eco
 STAGES.1.2 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 8_1_spares \
               9_detail_place 10_cts 11_global_route 11_1_decap 12_detail_route 13_final
+# release 2.0 runs the stages of 1.2 at its own clock, on the outline of 1.3
+STAGES.2.0 := $(STAGES.1.2)
 STAGES := $(STAGES.$(FLOW_RELEASE))
 # the stage before $(1) in the release's list
 stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,99,$(2))))
@@ -85,7 +106,9 @@ previous = $(lastword $(call stages_before,$(1),$(STAGES)))
 STAGE_COMMON := flow/open.tcl flow/settings/common.tcl $(SDC_FUNC)
 CORNER_COMMON := flow/open_corners.tcl flow/settings/common.tcl flow/settings/corners.tcl flow/report_timing.tcl $(SDC_FUNC)
 # the synthesis of releases 1.0 to 1.2, from the copy of the sources with the fix reversed
-inputs.synth = $(BASE_DESIGN) tools/synth.tcl $(SDC_FUNC)
+SYNTH_DESIGN = $(if $(filter 2.0,$(RELEASE)),$(DESIGN.2.0),$(BASE_DESIGN))
+SYNTH_RTL = $(if $(filter 2.0,$(RELEASE)),$(RTL),$(BASE_RTL))
+inputs.synth = $(SYNTH_DESIGN) tools/synth.tcl $(SDC_FUNC)
 inputs.1_floorplan := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC_FUNC)
 inputs.2_macros := $(FLOW_DIR)/1_floorplan.odb flow/2_macros.tcl flow/settings/macros.tcl $(STAGE_COMMON)
 inputs.3_pins := $(FLOW_DIR)/2_macros.odb flow/3_pins.tcl flow/settings/pins.tcl $(STAGE_COMMON)
@@ -201,7 +224,7 @@ $(BUILD)/$(TOP)_placed.png: $(FLOW_DIR)/9_detail_place.odb scripts/layout_pictur
 # content stamps: a stage runs again only when the sums of its inputs, or the settings passed to it, change
 $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(BASE_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(SYNTH_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 
 $(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/metal_trial.sha $(FLOW_DIR)/marker_eco.sha: \
@@ -375,7 +398,7 @@ pin-table:
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
-OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3,$(RELEASE)),spares) \
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3 2.0,$(RELEASE)),spares) \
               $(if $(filter 1.3,$(RELEASE)),metal-fix undecided) \
               $(OLD_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
@@ -398,6 +421,11 @@ OWN_LANE_DOC := $(if $(filter none,$(OWN_SPEF_SS) $(OWN_SPEF_FF))$(RELEASE_SUFFI
 # limits of the specification
 SLVT_SHARE_MAX := 28
 CLOCK_SKEW_MAX := 80
+# the release's own aim for the clk_core skew, inside that limit (release 2.0, for the hold margin of its scan links)
+CLOCK_SKEW_AIM.2.0 := 30
+# the release's own floor for decap, in percent of the free row area (release 2.0, whose decap leaves room for the
+# hold buffers of the ECO)
+DECAP_SHARE_MIN.2.0 := 25
 CLOCK_INSERTION_MAX := 350
 LANE_WINDOW := 35
 # the release's own target for the lanes, inside that window
@@ -457,7 +485,7 @@ own-four-state:
 # standard cells and macros over the core, after the flow and at the scan-inserted netlist
 own-utilization:
 	@mkdir -p $(OWN_DIR)
-	@status=0; CHECK_DEF=$(OWN_DEF) CHECK_REFERENCE_DEF=$(OWN_SCAN_INSERTED_DEF) \
+	@status=0; CHECK_DEF=$(OWN_DEF) CHECK_REFERENCE_DEF=$(OWN_SCAN_INSERTED_DEF) CHECK_DECAP_MIN=$(DECAP_SHARE_MIN.$(RELEASE)) \
 	    openroad -no_init -exit scripts/utilization.tcl > $(OWN_DIR)/utilization.log 2>&1 || status=$$?; \
 	    echo $$status > $(OWN_DIR)/utilization.status
 	$(call own_result,utilization)
@@ -473,7 +501,7 @@ own-vt-share:
 own-clock-tree:
 	@mkdir -p $(OWN_DIR)
 	@status=0; CHECK_NETLIST=$(OWN_NETLIST) CHECK_SPEF=$(OWN_SPEF_SS) CHECK_LIBS="$(SLOW_LIBS)" \
-	    CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX) CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	    CHECK_SKEW_MAX=$(or $(CLOCK_SKEW_AIM.$(RELEASE)),$(CLOCK_SKEW_MAX)) CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
 	    sta -no_init -exit scripts/clock_tree.tcl > $(OWN_DIR)/clock-tree.log 2>&1 || status=$$?; \
 	    echo $$status > $(OWN_DIR)/clock-tree.status
 	$(call own_result,clock-tree)

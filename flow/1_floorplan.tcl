@@ -39,6 +39,11 @@ set core_width [expr {(sqrt(0.16 * $core_margin ** 2 + 4.8 * $core_target) - 0.4
 set core_height [expr {$aspect_ratio * ($core_width + 2 * $core_margin) - 2 * $core_margin}]
 set sites [expr {round($core_width / $site_width)}]
 set rows [expr {round($core_height / $row_height)}]
+# a release that keeps an earlier outline gives its core in sites and rows instead
+if {[info exists core_sites]} {
+    set sites $core_sites
+    set rows $core_rows
+}
 initialize_floorplan -site $site -sites $sites -rows $rows -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 align_tracks

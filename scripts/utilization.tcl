@@ -43,8 +43,18 @@ if {[catch {
     lassign [utilization $::env(CHECK_DEF)] share with_decap core_area cells macros taps fill decap spares
     puts [format "core %.1f um2, cells %.1f um2 (spares %.1f um2), macros %.1f um2, taps %.1f um2, decap %.1f um2, fill %.1f um2" \
         $core_area $cells $spares $macros $taps $decap $fill]
-    puts [format "PASS utilization: %.1f %% after the flow (%s), %.1f %% with its decap, %.1f %% at the scan-inserted netlist (%s), planned %g %%" \
-        $share [file tail $::env(CHECK_DEF)] $with_decap $reference_share [file tail $::env(CHECK_REFERENCE_DEF)] [expr {100 * $utilization}]]
+    # decap against the free row area, which decap and fill share after the flow, where a floor is given
+    set decap_text ""
+    if {[info exists ::env(CHECK_DECAP_MIN)] && $::env(CHECK_DECAP_MIN) ne ""} {
+        if {$decap + $fill <= 0.0} { error "no free row area in $::env(CHECK_DEF)" }
+        set decap_share [expr {100.0 * $decap / ($decap + $fill)}]
+        if {$decap_share < $::env(CHECK_DECAP_MIN)} {
+            error [format "decap covers %.1f %% of the free row area, under the floor of %s %%" $decap_share $::env(CHECK_DECAP_MIN)]
+        }
+        set decap_text [format ", decap on %.1f %% of the free row area (at least %s %%)" $decap_share $::env(CHECK_DECAP_MIN)]
+    }
+    puts [format "PASS utilization: %.1f %% after the flow (%s), %.1f %% with its decap, %.1f %% at the scan-inserted netlist (%s), planned %g %%%s" \
+        $share [file tail $::env(CHECK_DEF)] $with_decap $reference_share [file tail $::env(CHECK_REFERENCE_DEF)] [expr {100 * $utilization}] $decap_text]
 } message]} {
     puts "FAIL utilization: $message"
     exit 1

@@ -3,6 +3,12 @@ set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40
+# release 2.0 aims the clk_core tree at 30 ps of skew or less, with 80 ps the limit, so that its scan links keep
+# their hold margin at FF: at a target of 40 ps its first tree spread the sinks over 34 ps, the voices' SRAM clock
+# pins earliest
+if {$flow_release eq "2.0"} {
+    set clock_max_skew 20
+}
 
 # lanes: one leaf buffer for the launch registers and the clk_fwd gate, and one port buffer type,
 # with the cells of the matched pair named in the specification
@@ -31,6 +37,12 @@ if {$flow_release ne "1.0"} {
     set lane_port_buffer BUFx5_ASAP7_75t_SL
     set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
     set forward_port_buffer BUFx4f_ASAP7_75t_SL
+}
+# Release 2.0 keeps these cells (the lane table gives no reason to change the Vt of the branch), but its layout
+# put the lanes about 1 ps early at SS, the marker at -12.1 ps with the window spread over 20.6 ps by the derates
+# (run r32): the clk_fwd branch's LVT buffer goes one size up, BUFx3, to bring clk_fwd about 1 ps earlier.
+if {$flow_release eq "2.0"} {
+    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L}
 }
 
 # memory clock pins, sinks of the clk_core tree like the register clock pins

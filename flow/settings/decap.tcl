@@ -21,3 +21,8 @@ set decap_bin_cells 2
 # is the same at any share (no overflow at 40 %, run r23); a decap cell leaks about 1/150 of an INVx1, so every
 # gap that a DECAPx1 fits takes decap.
 set decap_share 1.0
+# release 2.0 keeps half of the free row area out of decap, in the bins with the least logic, for the hold buffers
+# and resized cells of the ECO on the routed layout; decap still takes every region gap
+if {$flow_release eq "2.0"} {
+    set decap_share 0.5
+}
