@@ -5,7 +5,11 @@ r29: sign-off of release 1.3
 layouts, the views and the GDS of the fix and ran
 ``signoff/pgen_marker.toml`` and the own checks; after the own check
 ``undecided`` was added, the whole sign-off ran once more with ``--record`` at
-commit 113e6e0 (38 and 35 minutes at ``-j 8`` and ``-j 10``)::
+commit 113e6e0 (38 and 35 minutes at ``-j 8`` and ``-j 10``). Neither run was
+from a clean checkout: both ran in a build folder that already held the
+patched sources, their synthesis and the GDS of release 1.2, which
+``make signoff`` did not then build by itself; run r30 repeats the sign-off
+from clean checkouts::
 
     PASS  frozen       7 of 7 items passed
     PASS  bench        17 of 17 items passed

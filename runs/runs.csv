@@ -28,3 +28,4 @@ r26,2026-12-23,00cbe0f,release,+0.0418,0,+0.0158,0,0,9668,66753,release 1.2: cle
 r27,2026-12-23,17a071f,sign-off,+0.0277,0,+0.0111,0,0,9582,66301,make signoff RELEASE=1.1 and RELEASE=1.0 beside release 1.2: SIGNOFF PASS of pgen_eco and pgen; 1.0's own checks first read 1.1's views and failed, views of older releases now go to folders of their own
 r28,2026-12-23,3d5f2bc,metal-only fix,+0.0370,0,+0.0161,0,0,9668,66753,release 1.3: MARKER_LOW and REVISION from 9 spares of clusters 08 13 16; 26 nets rewired on M2-M4 with no wire destroyed; masks V1-M4; 7 attempts (wires destroyed changed masks up to M7; single XOR2/AO22 of a cluster left cells out of reach; AO22 from afar -64 ps)
 r29,2026-12-23,113e6e0,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.3: SIGNOFF OPEN of pgen_marker, 28 passed; equiv leaves 152 multiplier registers undecided (patience 3 and 8), proved by own-undecided; own checks pass; 1.0 1.1 1.2 DEFs rebuilt byte for byte; recorded
+r30,2026-12-23,f4fc43f,release,+0.0418,0,+0.0158,0,0,9668,66753,clean checkouts of every release with the tree at 1.3: 1.3 SIGNOFF OPEN on equiv alone (152 proved by own-undecided); 1.2 1.1 1.0 SIGNOFF PASS; own checks pass; git status clean; 56 35 31 31 min at -j 7
