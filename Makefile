@@ -22,11 +22,11 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 # releases: 1.0 is the routed layout of the flow (13_final); 1.1 is the lane window ECO on that layout (lane_eco),
 # signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2 is a new layout
-# of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3, the default,
-# is a functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
-# 2.0 is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own
-RELEASE ?= 1.3
-CURRENT_RELEASE := 1.3
+# of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3 is a
+# functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
+# 2.0, the default, is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own
+RELEASE ?= 2.0
+CURRENT_RELEASE := 2.0
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
 LAYOUT.1.2 := 13_final
@@ -112,6 +112,11 @@ inputs.synth = $(SYNTH_DESIGN) tools/synth.tcl $(SDC_FUNC)
 inputs.1_floorplan := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC_FUNC)
 inputs.2_macros := $(FLOW_DIR)/1_floorplan.odb flow/2_macros.tcl flow/settings/macros.tcl $(STAGE_COMMON)
 inputs.3_pins := $(FLOW_DIR)/2_macros.odb flow/3_pins.tcl flow/settings/pins.tcl $(STAGE_COMMON)
+# release 2.0 keeps the pins of release 1.3, which are those that release 1.2 placed
+PIN_PLACES := $(if $(filter 2.0,$(FLOW_RELEASE)),$(FLOW_DIR)/pin_places.tcl)
+PIN_SOURCE_DEF := $(BUILD)/flow-1.2/3_pins.def
+export PIN_PLACES
+inputs.3_pins += $(PIN_PLACES)
 inputs.4_taps := $(FLOW_DIR)/3_pins.odb flow/4_taps.tcl flow/settings/floorplan.tcl flow/settings/macros.tcl $(STAGE_COMMON)
 inputs.5_grid := $(FLOW_DIR)/4_taps.odb flow/5_grid.tcl flow/settings/grid.tcl $(STAGE_COMMON)
 inputs.6_scan_swap := $(FLOW_DIR)/5_grid.odb flow/6_scan_swap.tcl flow/settings/scan.tcl $(STAGE_COMMON)
@@ -132,6 +137,15 @@ inputs.13_final := $(FLOW_DIR)/12_detail_route.odb flow/13_final.tcl flow/flow_c
 # the ECO reads sign-off's parasitics when ECO_SPEF_DIR names its folder (build/signoff/pgen/parasitics)
 ECO_SPEF_DIR ?=
 export ECO_SPEF_DIR
+ifeq ($(FLOW_RELEASE),2.0)
+$(PIN_SOURCE_DEF): FORCE
+	$(MAKE) --no-print-directory $(BUILD)/flow-1.2/3_pins.odb RELEASE=1.2
+
+$(PIN_PLACES): $(PIN_SOURCE_DEF) scripts/pin_places.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_places.py --def $< --output $@
+endif
+
 # the lane window ECO of release 1.1 on the routed layout of release 1.0
 inputs.lane_eco := $(FLOW_DIR)/13_final.odb eco/lane_window.tcl eco/settings.tcl flow/settings/floorplan.tcl \
                    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl $(CORNER_COMMON)
@@ -373,6 +387,7 @@ SIGNOFF_INPUTS.1.0 := $(BASE_DESIGN) $(SYNTH_NETLIST)
 SIGNOFF_INPUTS.1.1 := $(SIGNOFF_INPUTS.1.0)
 SIGNOFF_INPUTS.1.2 := $(SIGNOFF_INPUTS.1.0)
 SIGNOFF_INPUTS.1.3 := design.json $(RTL) $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/13_final.odb $(BUILD)/flow-1.2/final.gds
+SIGNOFF_INPUTS.2.0 := $(DESIGN.2.0) $(RTL) $(SYNTH_NETLIST)
 signoff: $(FINAL_GDS) views routed-picture old-releases $(SIGNOFF_INPUTS.$(RELEASE))
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml $(if $(filter 1.0,$(RELEASE)),-D layout=$(LAYOUT)) \
 	    -j $(SIGNOFF_CORES) || status=1; $(MAKE) own-checks || status=1; exit $$status
@@ -640,3 +655,9 @@ drc-unread: drc-windows
 	    --accepted $(BUILD)/signoff/$(SIGNOFF_CONFIG)/drc/violations.txt \
 	        $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc/violations.txt) | tee $(DRC_DIR)/unread.txt
 	@tail -1 $(DRC_DIR)/unread.txt | grep -q '^PASS '
+
+# power at TT by part of the design, from the whole sign-off runs of release 1.3 and of the release (2.0), into doc/
+POWER_RUNS ?= 1.3=$(BUILD)/signoff/$(SIGNOFF_CONFIG.1.3) $(RELEASE)=$(BUILD)/signoff/$(SIGNOFF_CONFIG)
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUNS) --output doc/power_breakdown.rst

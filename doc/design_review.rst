@@ -217,6 +217,71 @@ Review of the release 1.3 fix
        ``tests/cases/spare_reconnected.py``,
        ``tests/cases/scan_spare_inserted.py``
 
+Review of the release 2.0 plan
+------------------------------
+
+The plan of the 1.25 GHz grade was reviewed in the same way. The ids carry
+the release, since the second review's run from S1 too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 2.0-S1
+     - The period lives in the constraints, the crossings' bound and the
+       design file that releases 1.0 to 1.3 read. Edited for 0.8 ns they
+       resynthesize the older releases and break their DEF sums; left alone
+       they fail the new grade's sdc check.
+     - high
+     - Release 2.0 takes its clocks, crossings and scan port budgets from
+       ``constraints/speed_1250`` and its design file from
+       ``design_1250.json``, synthesizes into ``build/synth-2.0`` and lays
+       out in ``build/flow-2.0``; the older releases read what they read
+       before. No RTL change was needed (run r31).
+     - the own checks ``release-1.0`` to ``release-1.3`` (DEF sums), the sdc
+       check of ``signoff/pgen_1250.toml`` (run r33)
+   * - 2.0-S2
+     - Power rises with the clock, the SRAMs' figures included, and the
+       static drop with it, which cuts the share of the drop left to the
+       chip.
+     - medium
+     - Measured by sign-off on the 2.0 layout; the integration notes restate
+       the chip's share. The M8 and M9 pins stay as they are.
+     - sign-off's power and ir checks (run r33), the integration notes'
+       supply table, ``doc/power_breakdown.rst``
+   * - 2.0-S3
+     - Moving the clk_fwd branch to SLVT brings clk_fwd about 6.5 ps earlier
+       at SS and 3 ps at FF, so that the lanes miss +-12 ps and the corners
+       stop tracking.
+     - high
+     - The launch registers, the clk_fwd branch and the port buffers keep
+       the cells of release 1.3. A larger LVT buffer in the branch and an
+       LVT port buffer on one lane were tried and dropped (run r32).
+     - lane table at SS and FF (``make own-lane-table``, runs r32, r33)
+   * - 2.0-S4
+     - A count of failing endpoints by ``*/D`` takes in AND4 pins and leaves
+       out clock gate enables, SRAM inputs, scan inputs and ports.
+     - medium
+     - ``make endpoint-classes`` counts every endpoint with negative setup
+       slack by class and pin kind, at synthesis and at placement.
+     - run r31
+   * - 2.0-S5
+     - Scan links have 16 to 19 ps of hold margin at FF in shift; SLVT launch
+       flops and a looser tree take from it, and hold buffers then compete
+       for room in the fixed outline.
+     - high
+     - The tree is aimed at 20 ps (own check at 30 ps, limit 80); decap
+       takes half of the free rows and leaves the rest to hold buffers and
+       later ECOs. No flop is moved to SLVT for the grade: the final
+       netlist has 171 SLVT flops of 9,963, against 197 in release 1.2.
+     - hold at FF in both modes at sign-off, the own clock tree check and
+       the utilization check's decap floor (run r33)
+
 Weaknesses of the testbench
 ---------------------------
 

@@ -14,6 +14,48 @@ which sets the polarity of ``dac_marker``, and ``ID.REVISION``. Its cells,
 their places, the outline, the pins and every layer from the wells up to M1
 are those of release 1.2. The source tree holds release 1.3; the RTL and bench
 of the older releases are rebuilt from it by reversing the fix's patches.
+Release 2.0 is the 1.25 GHz speed grade of release 1.3: a new layout with the
+same function, registers, outline, pins and pin order (run r33). The
+sections below give release 1.3's figures; where release 2.0's differ, the
+next section gives them.
+
+Release 2.0
+-----------
+
+``clk_core`` runs at 1.25 GHz (0.8 ns), and ``clk_fwd`` with it; ``clk_seq``,
+``clk_cfg``, scan shift and every port's cycle timing and budget are those of
+release 1.3, and the crossings are bounded by one period of 0.8 ns. The views
+come from the 2.0 layout (``make views``; ``RELEASE=1.3`` writes those of 1.3
+into ``build/views-1.3``) and read back within 0.5 ps of flat timing (run
+r33). Release 2.0 is not signed off: two runs of the bench miss their own
+scenario checks at 0.8 ns (README, section Release 2.0).
+
+======================================  =====================  =====================
+figure                                  release 2.0 (r33)      release 1.3 (r30)
+======================================  =====================  =====================
+power at TT, ``workload`` run           55.8 mW                50.15 mW
+static drop, ``VDD`` / ``VSS``          1.82% / 1.20%          1.69% / 1.12%
+drop left to the chip, down to straps   0.68%                  0.81%
+clk_core mean arrival SS / TT / FF      194.9 / 148.6 /        181.2 / 136.7 /
+                                        122.4 ps               111.8 ps
+clk_core skew, insertion at SS          16.1 ps, 242.1 ps      21.1 ps, 227.7 ps
+lanes to clk_fwd at SS                  -12.4 to +11.0 ps      -11.3 to +11.1 ps
+lanes to clk_fwd at FF                  -6.3 to +9.9 ps        -5.1 to +9.9 ps
+window left to the chip at SS, FF       22.6 ps, 25.1 ps       23.7 ps, 25.1 ps
+decap, share of the free row area       50.0%                  90.8%
+======================================  =====================  =====================
+
+The block's own drop at 2.0 leaves the chip 0.68% of the 2.5% down to the
+block's M8 and M9 straps, where 1.3 left 0.81%; the M8 and M9 pins and straps
+are those of 1.3. The power figure holds the SRAMs at their stated power
+scaled with the access rate, so power and drop remain estimates. The lanes
+leave from the cells of release 1.3; ``dac_q[0]`` lies 0.4 ps outside the
+release's own bound of 12 ps at SS, which still leaves 22.6 ps of the 35 ps
+window to the chip (document Lane timing at the pins). The mean clk_core
+arrival is the mean of the early and late arrival at the reference register
+of each corner's ``pgen_CORNER_reference.txt``, from which the port budgets
+count.
+
 
 Release 1.3
 -----------

@@ -5,7 +5,8 @@ This document specifies what is seen at the ports of Ylivieska-PGEN: the
 pins, the scenario stream, the register port, the registers and the resets.
 The function behind them is given in the Ylivieska-PGEN specification.
 It describes release 1.3, which the source tree holds; where a field is new
-in 1.3, the text says so.
+in 1.3, the text says so. Release 2.0, the 1.25 GHz grade, has the same
+ports, registers and cycle timing with ``clk_core`` and ``clk_fwd`` at 0.8 ns.
 
 Ports
 -----
@@ -13,7 +14,7 @@ Ports
 =====================  =====  =========  ====  ==================================================
 port                   dir    clock      edge  function
 =====================  =====  =========  ====  ==================================================
-``clk_core``           in     -          N     core clock, 1.125 GHz
+``clk_core``           in     -          N     core clock, 1.125 GHz (1.25 GHz in 2.0)
 ``rst_core_n``         in     async      N     core domain reset, active low
 ``start``              in     clk_core   N     start of the time base, registered at the pin
 ``clk_cfg``            in     -          N     register port clock, 200 MHz

@@ -618,3 +618,18 @@ flops).
 The router takes only the changed nets, on M2 to M4, and destroys no wire.
 It joins new pins to the wires that a net has and cuts the branches to pins
 that left it, so every shape on M5 and above stays as it was.
+
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 runs ``clk_core`` and ``clk_fwd`` at 1.25 GHz (0.8 ns), so the
+DAC PHY takes 1.25 GS/s. The function, the registers (ID and the 1.3 fields
+included), the 11-cycle latency from voice issue to the output pins and each
+port's cycle timing are those of release 1.3, as are the outline, pins, pin
+order and interface budgets, ``clk_seq`` at 800 MHz, ``clk_cfg`` at 200 MHz
+and scan shift at 100 MHz. The crossings are bounded by one clk_core period,
+0.8 ns. The RTL is that of release 1.3 unchanged: synthesis and layout at
+0.8 ns close every path of the engines, voices, merge queue and selector
+(runs r31 to r33). The constraints of the grade are in
+``constraints/speed_1250`` and its design file is ``design_1250.json``.
+

@@ -20,6 +20,27 @@ pgen,setup_slack_ns,0.009624
 pgen,synth_cells,56960
 pgen,timed_endpoints,40848
 pgen,wire_length_um,429804
+pgen_1250,bench_cycles,39681
+pgen_1250,bench_drift_issued_events,2906
+pgen_1250,bench_drift_late_events,586
+pgen_1250,bench_events_per_kcycle,250
+pgen_1250,bench_late_events,0
+pgen_1250,bench_traffic_from_ns,12562
+pgen_1250,bench_traffic_to_ns,31729
+pgen_1250,cell_area_um2,9949.55
+pgen_1250,core_area_um2,22993.4
+pgen_1250,die_area_um2,24328
+pgen_1250,excepted_endpoints,474
+pgen_1250,exceptions,14
+pgen_1250,hold_slack_ns,0.002871
+pgen_1250,max_delays_ns,0.8
+pgen_1250,multicycles,-1
+pgen_1250,period_ns,0.8
+pgen_1250,power_mw,55.8001
+pgen_1250,setup_slack_ns,0.015953
+pgen_1250,synth_cells,58189
+pgen_1250,timed_endpoints,40852
+pgen_1250,wire_length_um,448593
 pgen_eco,bench_cycles,38529
 pgen_eco,bench_drift_issued_events,2905
 pgen_eco,bench_drift_late_events,586

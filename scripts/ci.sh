@@ -28,12 +28,12 @@ verdict() {
     python3 -c "import json,sys; v=json.load(open(sys.argv[1]))['verdict']; print('verdict', v); sys.exit(0 if v in sys.argv[2].split(',') else 1)" "$report" "$wanted"
 }
 
-step "sign-off of the sources and the bench (release 1.3)" \
-    signoff run signoff/pgen_marker.toml --only "$CI_CHECKS" --out build/signoff/pgen_marker_ci
+step "sign-off of the sources and the bench (release 2.0)" \
+    signoff run signoff/pgen_1250.toml --only "$CI_CHECKS" --out build/signoff/pgen_1250_ci
 step "sources of releases 1.0 to 1.2, the fix reversed" make base
 step "sign-off of the release 1.2 sources and bench" \
     signoff run signoff/pgen_spares.toml --only "$CI_CHECKS" --out build/signoff/pgen_spares_ci
-for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250.limits; do
+for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250 pgen_1250.limits; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
 step "stream FIFO flush unit test" make unit-fifo-flush
@@ -41,7 +41,7 @@ step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
-step "spare clusters of the placed design" make own-spares RELEASE=1.2 OWN_DEF=build/flow-1.2/9_detail_place.def
+step "spare clusters of the placed design" make own-spares OWN_DEF=build/flow-2.0/9_detail_place.def
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"

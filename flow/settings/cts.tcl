@@ -38,12 +38,6 @@ if {$flow_release ne "1.0"} {
     set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
     set forward_port_buffer BUFx4f_ASAP7_75t_SL
 }
-# Release 2.0 keeps these cells (the lane table gives no reason to change the Vt of the branch), but its layout
-# put the lanes about 1 ps early at SS, the marker at -12.1 ps with the window spread over 20.6 ps by the derates
-# (run r32): the clk_fwd branch's LVT buffer goes one size up, BUFx3, to bring clk_fwd about 1 ps earlier.
-if {$flow_release eq "2.0"} {
-    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L}
-}
 
 # memory clock pins, sinks of the clk_core tree like the register clock pins
 set memory_clock_pins {clk rclk wclk}
