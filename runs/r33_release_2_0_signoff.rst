@@ -1,7 +1,7 @@
 r33: sign-off of release 2.0
 ============================
 
-``signoff run signoff/pgen_1250.toml -j 14`` on the layout of run r32
+``signoff run signoff/pgen_1250.toml -j 14`` on the layout of run r32, with the tree of commit 774a128,
 (attempt 5, routed DEF SHA-256 in the lane table) first read SIGNOFF FAIL:
 25 checks passed, and bench, coverage, mutants, gatesim and record failed.
 The record check wanted rows of its own. The bench failures are two runs of

@@ -31,4 +31,4 @@ r29,2026-12-23,113e6e0,sign-off,+0.0418,0,+0.0158,0,0,9668,66753,release 1.3: SI
 r30,2026-12-23,f4fc43f,release,+0.0418,0,+0.0158,0,0,9668,66753,clean checkouts of every release with the tree at 1.3: 1.3 SIGNOFF OPEN on equiv alone (152 proved by own-undecided); 1.2 1.1 1.0 SIGNOFF PASS; own checks pass; git status clean; 56 35 31 31 min at -j 7
 r31,2026-12-23,79e5c14,timing study,-0.0601,-8.29,,,,,,1.2 placement of the 1.3 netlist at 0.8 ns: 402 clk_core register D endpoints fail (engines 192 voices 167 queue 32 selector 9 output 2) and the 29 lanes before the tree; the synthesis and placement at 0.8 ns fail only the lanes; no RTL change
 r32,2026-12-23,79e5c14,route,+0.0164,0,+0.0039,0,0,9950,69667,release 2.0 layout: 7 attempts; tree target 20 ps (skew 34 to 14 ps); pins placed from the 1.3 DEF; clk_fwd BUFx3 FIRM lane cells and an LVT port buffer dropped; lanes -12.4 to +11.0 ps at SS
-r33,2026-12-23,HEAD,sign-off,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0: SIGNOFF OPEN of pgen_1250 (25 passed); locked bench runs tables and rst_core fail their scenario checks at 0.8 ns (pass at 0.887 ns and longer) so coverage mutants gatesim open; own lane table 12.4 ps; recorded
+r33,2026-12-23,774a128,sign-off,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0: SIGNOFF OPEN of pgen_1250 (25 passed); locked bench runs tables and rst_core fail their scenario checks at 0.8 ns (pass at 0.887 ns and longer) so coverage mutants gatesim open; own lane table 12.4 ps; recorded
