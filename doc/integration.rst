@@ -91,25 +91,25 @@ then times the views under a top with two copies (runs r15 for release 1.0,
 r20 for release 1.1, r23 for release 1.2, r29 for release 1.3), within 0.6 ps
 of flat timing once the known terms are counted.
 
-===========================  ======================================================
-file                         content
-===========================  ======================================================
-``pgen.gds``                 layout with the cells merged; the eight macro
-                             instances (four SRAM types of the platform) are
-                             black boxes, present as their LEF pins
-``pgen.lef``                 abstract: pins, supply straps on M8 and M9,
-                             obstructions on M1 to M9
-``pgen_SS.lib``, TT, FF      timing models with the interface arcs, each written
-                             in a session with that corner alone, from the func
-                             constraints without driving cells
-``pgen_CORNER_reference.txt``  clock arrival at the register that each clock's
-                             port budgets count from, early and late
-``pgen.v``                   final netlist, spare cells included, without
-                             taps, fill and decap
-``pgen_SS.spef``, TT, FF     parasitics of the routed block
-``pgen_func.sdc``,           constraints of the two modes, written resolved: they
-``pgen_shift.sdc``           source no file and call no procedure outside the set
-===========================  ======================================================
+==============================  ======================================================
+file                            content
+==============================  ======================================================
+``pgen.gds``                    layout with the cells merged; the eight macro
+                                instances (four SRAM types of the platform) are
+                                black boxes, present as their LEF pins
+``pgen.lef``                    abstract: pins, supply straps on M8 and M9,
+                                obstructions on M1 to M9
+``pgen_SS.lib``, TT, FF         timing models with the interface arcs, each written
+                                in a session with that corner alone, from the func
+                                constraints without driving cells
+``pgen_CORNER_reference.txt``   clock arrival at the register that each clock's
+                                port budgets count from, early and late
+``pgen.v``                      final netlist, spare cells included, without
+                                taps, fill and decap
+``pgen_SS.spef``, TT, FF        parasitics of the routed block
+``pgen_func.sdc``,              constraints of the two modes, written resolved: they
+``pgen_shift.sdc``              source no file and call no procedure outside the set
+==============================  ======================================================
 
 Every port has its arcs in each model (runs r15, r20): setup and hold of 130 input
 pins against their clocks, clock-to-output of 71 outputs including the 28

@@ -9,14 +9,14 @@ by side, then 1.1 and 1.0. ``../shared`` is not beside the clones, so the lock
 check reads N/A in these runs; it passes in the working tree
 (``signoff lock``: LOCK PASS).
 
-=======  ====================================================  =========  ===========
+=======  ====================================================  ==========  ===========
 release  sign-off line                                         own checks  wall time
-=======  ====================================================  =========  ===========
-1.3      SIGNOFF OPEN pgen_marker: 28 passed; open: equiv      all pass   56.4 min
-1.2      SIGNOFF PASS pgen_spares: 29 passed                   all pass   34.7 min
-1.1      SIGNOFF PASS pgen_eco: 29 passed                      all pass   30.8 min
-1.0      SIGNOFF PASS pgen: 28 passed                          all pass   31.4 min
-=======  ====================================================  =========  ===========
+=======  ====================================================  ==========  ===========
+1.3      SIGNOFF OPEN pgen_marker: 28 passed; open: equiv      all pass    56.4 min
+1.2      SIGNOFF PASS pgen_spares: 29 passed                   all pass    34.7 min
+1.1      SIGNOFF PASS pgen_eco: 29 passed                      all pass    30.8 min
+1.0      SIGNOFF PASS pgen: 28 passed                          all pass    31.4 min
+=======  ====================================================  ==========  ===========
 
 Release 1.3's equiv check left the same 152 product registers of the voices
 undecided as in run r29 (2,639 s), under the row of ``signoff/pending``, and

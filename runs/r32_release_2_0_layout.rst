@@ -1,5 +1,5 @@
 r32: release 2.0 layout, tree aim and lane window
-================================================
+=================================================
 
 ``make final RELEASE=2.0`` runs the stages of release 1.2 in
 ``build/flow-2.0`` on the synthesis at 0.8 ns (run r31). Each attempt below

@@ -32,3 +32,4 @@ r30,2026-12-23,f4fc43f,release,+0.0418,0,+0.0158,0,0,9668,66753,clean checkouts 
 r31,2026-12-23,79e5c14,timing study,-0.0601,-8.29,,,,,,1.2 placement of the 1.3 netlist at 0.8 ns: 402 clk_core register D endpoints fail (engines 192 voices 167 queue 32 selector 9 output 2) and the 29 lanes before the tree; the synthesis and placement at 0.8 ns fail only the lanes; no RTL change
 r32,2026-12-23,79e5c14,route,+0.0164,0,+0.0039,0,0,9950,69667,release 2.0 layout: 7 attempts; tree target 20 ps (skew 34 to 14 ps); pins placed from the 1.3 DEF; clk_fwd BUFx3 FIRM lane cells and an LVT port buffer dropped; lanes -12.4 to +11.0 ps at SS
 r33,2026-12-23,774a128,sign-off,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0: SIGNOFF OPEN of pgen_1250 (25 passed); locked bench runs tables and rst_core fail their scenario checks at 0.8 ns (pass at 0.887 ns and longer) so coverage mutants gatesim open; own lane table 12.4 ps; recorded
+r34,2026-12-23,652f9db,release,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0 from a clean checkout: SIGNOFF OPEN of pgen_1250 as r33 (record 23 of 23); own checks pass but the lane table; CI 16 passed in 710 and 725 s from an empty HOME, lock check PASS
