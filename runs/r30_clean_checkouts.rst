@@ -5,9 +5,9 @@ At commit f4fc43f, where ``rtl/`` and ``tb/`` hold release 1.3 and releases
 1.0 to 1.2 are built from the copy of ``make base``, four fresh clones each
 ran ``make signoff RELEASE=x SIGNOFF_CORES=7`` alone, with ``build/`` linked to
 an empty folder of its own and nothing else run before it: 1.3 and 1.2 side
-by side, then 1.1 and 1.0. ``../shared`` is not beside the clones, so the lock
-check reads N/A in these runs; it passes in the working tree
-(``signoff lock``: LOCK PASS).
+by side, then 1.1 and 1.0. The clones stood where the locked files cannot be
+found, so the lock check reads N/A in these runs; it passes in the working
+tree (``signoff lock``: LOCK PASS).
 
 =======  ====================================================  ==========  ===========
 release  sign-off line                                         own checks  wall time

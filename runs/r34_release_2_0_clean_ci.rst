@@ -16,8 +16,8 @@ the results of run r33: every one passes but the lane table (dac_q[0] at
 with exit status 2. ``git status`` was clean afterwards.
 
 ``.ci/run`` ran in two fresh clones of the same commit with an empty ``HOME``
-and an empty ``build/``: one with no ``../shared`` beside it (710 s, the lock
-check N/A) and one in ``/work``, beside it (725 s). Both gave
+and an empty ``build/``: one where the locked files cannot be found (710 s,
+the lock check N/A) and one where they can (725 s). Both gave
 ``16 passed, 0 failed``, and the second read ``PASS lock 3 of 3 items``. Its
 sign-off steps on the 2.0 sources read SIGNOFF PARTIAL with bench, coverage
 and mutants open under the rows of ``signoff/pending``.
