@@ -85,7 +85,11 @@ check_antennas
 
 write_db $flow_dir/$stage.odb
 write_def $flow_dir/$stage.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $flow_dir/$stage.v
+# the netlist leaves out taps, fill and decap, whatever their masters: every cell of the spacer type
+set spacers [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+}]]
+write_verilog -remove_cells [concat $tap_master $spacers] $flow_dir/$stage.v
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 source flow/report_timing.tcl
