@@ -261,8 +261,13 @@ the release, since the second review's run from S1 too.
      - high
      - The launch registers, the clk_fwd branch and the port buffers keep
        the cells of release 1.3. A larger LVT buffer in the branch and an
-       LVT port buffer on one lane were tried and dropped (run r32).
-     - lane table at SS and FF (``make own-lane-table``, runs r32, r33)
+       LVT port buffer on one lane were tried and dropped (run r32). The
+       lane table then gave one reason: ``dac_q[0]``, whose port buffer the
+       legalizer had put 0.43 um nearer its pin, read -12.4 ps at SS. The
+       lane trim ECO gives that buffer the BUFx4f LVT cell of the same
+       outline, and every lane lies within 11.9 ps at SS and FF (run r35).
+     - lane table at SS and FF (``make own-lane-table``, runs r32, r33,
+       r35)
    * - 2.0-S4
      - A count of failing endpoints by ``*/D`` takes in AND4 pins and leaves
        out clock gate enables, SRAM inputs, scan inputs and ports.
@@ -365,6 +370,15 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        port reset.
      - The interface document gives none; the bench checks it at the release
        of a 21 ns reset.
+   * - The scenario steps of runs ``tables`` and ``rst_core`` at another
+       core clock (release 2.0).
+     - Their register accesses, stream words and resets are timed in ns on
+       ``clk_cfg`` and ``clk_seq``, and their scenario checks count core
+       cycles. At 0.8 ns ``tables`` sends its MARK word for time base 8348,
+       after its end at 8000, and ``rst_core``'s short reset falls after the
+       lanes have gone idle (run r35). At 0.8888 ns the MARK word has 31
+       cycles to spare. Both runs fail at 0.86 ns and shorter, with every
+       sample equal to the model's; the locked bench stays as it is.
    * - The reach of single spare kinds after a metal fix (release 1.3).
      - Every cluster holds one XOR2 and one AO22, and all but one cluster are
        the only holder of them for some cells, so a fix that uses one

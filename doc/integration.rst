@@ -31,7 +31,7 @@ r33). Release 2.0 is not signed off: two runs of the bench miss their own
 scenario checks at 0.8 ns (README, section Release 2.0).
 
 ======================================  =====================  =====================
-figure                                  release 2.0 (r33)      release 1.3 (r30)
+figure                                  release 2.0 (r35)      release 1.3 (r30)
 ======================================  =====================  =====================
 power at TT, ``workload`` run           55.8 mW                50.15 mW
 static drop, ``VDD`` / ``VSS``          1.82% / 1.20%          1.69% / 1.12%
@@ -39,9 +39,9 @@ drop left to the chip, down to straps   0.68%                  0.81%
 clk_core mean arrival SS / TT / FF      194.9 / 148.6 /        181.2 / 136.7 /
                                         122.4 ps               111.8 ps
 clk_core skew, insertion at SS          16.1 ps, 242.1 ps      21.1 ps, 227.7 ps
-lanes to clk_fwd at SS                  -12.4 to +11.0 ps      -11.3 to +11.1 ps
-lanes to clk_fwd at FF                  -6.3 to +9.9 ps        -5.1 to +9.9 ps
-window left to the chip at SS, FF       22.6 ps, 25.1 ps       23.7 ps, 25.1 ps
+lanes to clk_fwd at SS                  -11.9 to +11.0 ps      -11.3 to +11.1 ps
+lanes to clk_fwd at FF                  -6.5 to +9.9 ps        -5.1 to +9.9 ps
+window left to the chip at SS, FF       23.1 ps, 25.1 ps       23.7 ps, 25.1 ps
 decap, share of the free row area       50.0%                  90.8%
 ======================================  =====================  =====================
 
@@ -49,9 +49,10 @@ The block's own drop at 2.0 leaves the chip 0.68% of the 2.5% down to the
 block's M8 and M9 straps, where 1.3 left 0.81%; the M8 and M9 pins and straps
 are those of 1.3. The power figure holds the SRAMs at their stated power
 scaled with the access rate, so power and drop remain estimates. The lanes
-leave from the cells of release 1.3; ``dac_q[0]`` lies 0.4 ps outside the
-release's own bound of 12 ps at SS, which still leaves 22.6 ps of the 35 ps
-window to the chip (document Lane timing at the pins). The mean clk_core
+leave from the cells of release 1.3, but for ``dac_q[0]``'s port buffer,
+which the lane trim ECO makes BUFx4f LVT (run r35); every lane lies within
+the release's own bound of 12 ps, which leaves 23.1 ps of the 35 ps window
+to the chip at SS (document Lane timing at the pins). The mean clk_core
 arrival is the mean of the early and late arrival at the reference register
 of each corner's ``pgen_CORNER_reference.txt``, from which the port budgets
 count.
@@ -165,7 +166,9 @@ every lane and the marker within 12 ps of that edge: the lane table (document
 Lane timing at the pins) gives each lane's offset, -11.3 to +11.1 ps at SS and
 -5.1 to +9.9 ps at FF (runs r23, r29; the fix of 1.3 moved single offsets by
 0.1 ps and kept the launch cells and their wires). Release 1.1 read -11.7 to +11.4 ps at SS
-(runs r20, r22) and release 1.0 -15.9 to +17.4 ps (run r19). The lanes leave
+(runs r20, r22) and release 1.0 -15.9 to +17.4 ps (run r19). Release 2.0
+reads -11.9 to +11.0 ps at SS and -6.5 to +9.9 ps at FF, with ``dac_q[0]``'s
+port buffer in BUFx4f LVT (run r35). The lanes leave
 from SDFHx4 SLVT launch registers on one clock leaf, each through a BUFx5
 SLVT port buffer; ``clk_fwd`` leaves the same leaf through an ICGx1, a BUFx2
 SLVT, a BUFx2 LVT and a BUFx4f SLVT port buffer.
