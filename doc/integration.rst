@@ -26,8 +26,8 @@ Release 2.0
 ``clk_cfg``, scan shift and every port's cycle timing and budget are those of
 release 1.3, and the crossings are bounded by one period of 0.8 ns. The views
 come from the 2.0 layout (``make views``; ``RELEASE=1.3`` writes those of 1.3
-into ``build/views-1.3``) and read back within 0.5 ps of flat timing (run
-r33). Release 2.0 is not signed off: two runs of the bench miss their own
+into ``build/views-1.3``) and read back within 0.5 ps of flat timing (runs
+r33, r35). Release 2.0 is not signed off: two runs of the bench miss their own
 scenario checks at 0.8 ns (README, section Release 2.0).
 
 ======================================  =====================  =====================

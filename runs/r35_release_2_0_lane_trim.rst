@@ -100,3 +100,13 @@ same, and ``make own-checks`` then passed every check::
 
 The lanes lie within -11.9 to +11.0 ps at SS; the closest to the bound is
 ``dac_marker`` at -11.9 ps early, which the stage does not touch.
+
+``signoff run signoff/pgen_1250.toml --release -j 10`` on the same layout
+read ``SIGNOFF FAIL pgen_1250 (not signed off): 26 passed; failed: bench,
+coverage, mutants, gatesim``: the release bars fail the four open checks and
+nothing else.
+
+The views written from the trimmed layout (``make views``) read back under a
+top with two copies within 0.5 ps of flat timing at SS, 0.4 ps at TT and
+0.3 ps at FF, once the reference arrival and common-path credit are counted
+(``make readback``).
