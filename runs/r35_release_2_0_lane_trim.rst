@@ -110,3 +110,19 @@ The views written from the trimmed layout (``make views``) read back under a
 top with two copies within 0.5 ps of flat timing at SS, 0.4 ps at TT and
 0.3 ps at FF, once the reference arrival and common-path credit are counted
 (``make readback``).
+
+The 'tool:' rows, tried again
+-----------------------------
+
+* Release 1.3's equiv check (``signoff run signoff/pgen_marker.toml --only
+  equiv -j 4``, signoff 1.6d) again left the 152 ``product_ii`` and
+  ``product_iq`` registers undecided, in 1,870 s; every other register,
+  output and macro input was proved. ``make own-undecided RELEASE=1.3`` on
+  that run's points proved all 152 equal, cone by cone, in 25 s.
+* The drc check of signoff 1.6d still takes only ``--seed`` and cannot be
+  aimed at a window. On the 2.0 layout, ``make drc-draws`` ran the ten
+  recorded seeds beside sign-off's own draw: all eleven passed, and 83 of the
+  270 windows stayed unread (``make drc-windows``). ``make drc-unread`` ran
+  the flow's deck on those 83 windows::
+
+    PASS drc unread windows: the deck ran on all 83 windows that no draw read, and every marker inside them is of a rule that the read windows also show (14 such rules)
