@@ -25,6 +25,7 @@ PNR_CHECKS.lane_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.metal_trial := $(PNR_CHECKS.13_final)
 PNR_CHECKS.marker_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.lane_trim := $(PNR_CHECKS.13_final)
+PNR_CHECKS.hold_trim := $(PNR_CHECKS.13_final)
 
 # synthesis of the release's layout: the copy of the sources with the fix reversed for 1.0 to 1.3, the tree for 2.0
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -61,6 +62,14 @@ $(FLOW_DIR)/lane_trim.odb: $(FLOW_DIR)/lane_trim.sha
 	@printf 'check_run {%s}\nsource eco/lane_trim.tcl\n' "$(PNR_CHECKS.lane_trim)" > $(FLOW_DIR)/lane_trim.run.tcl
 	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/lane_trim.log $(FLOW_DIR)/lane_trim.run.tcl > /dev/null \
 	    || { tail -25 $(FLOW_DIR)/logs/lane_trim.log; exit 1; }
+
+# the hold trim ECO after the lane trim of release 2.0
+$(FLOW_DIR)/hold_trim.odb: $(FLOW_DIR)/hold_trim.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage hold_trim"
+	@printf 'check_run {%s}\nsource eco/hold_trim.tcl\n' "$(PNR_CHECKS.hold_trim)" > $(FLOW_DIR)/hold_trim.run.tcl
+	@$(PNR) --no-guess --allow $(PNR_ALLOW) -exit -log $(FLOW_DIR)/logs/hold_trim.log $(FLOW_DIR)/hold_trim.run.tcl > /dev/null \
+	    || { tail -25 $(FLOW_DIR)/logs/hold_trim.log; exit 1; }
 
 # the metal-only trial on the routed layout of release 1.2
 $(FLOW_DIR)/metal_trial.odb: $(FLOW_DIR)/metal_trial.sha
