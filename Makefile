@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: synth floorplan place cts route final eco lane-eco lane-trim gds views signoff ci-flow check-floorplan equivalence early picture \
+.PHONY: synth floorplan place cts route final eco lane-eco lane-trim hold-trim gds views signoff ci-flow check-floorplan equivalence early picture \
         routed-picture clean-flow FORCE
 
 TOP := pgen
@@ -25,14 +25,14 @@ TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 # of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3 is a
 # functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
 # 2.0, the default, is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own,
-# with a lane trim ECO on its routed layout (lane_trim)
+# with a lane trim ECO (lane_trim) and a hold trim ECO (hold_trim) on its routed layout
 RELEASE ?= 2.0
 CURRENT_RELEASE := 2.0
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
 LAYOUT.1.2 := 13_final
 LAYOUT.1.3 := marker_eco
-LAYOUT.2.0 := lane_trim
+LAYOUT.2.0 := hold_trim
 FLOW_RELEASE.1.0 := 1.0
 FLOW_RELEASE.1.1 := 1.0
 FLOW_RELEASE.1.2 := 1.2
@@ -150,9 +150,12 @@ endif
 # the lane window ECO of release 1.1 on the routed layout of release 1.0
 inputs.lane_eco := $(FLOW_DIR)/13_final.odb eco/lane_window.tcl eco/settings.tcl flow/settings/floorplan.tcl \
                    flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl $(CORNER_COMMON)
-# the lane trim ECO of release 2.0 on its routed layout
+# the lane and hold trim ECOs of release 2.0 on its routed layout
 inputs.lane_trim := $(FLOW_DIR)/13_final.odb eco/lane_trim.tcl eco/lane_trim_settings.tcl flow/settings/floorplan.tcl \
                     flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl $(CORNER_COMMON)
+inputs.hold_trim := $(FLOW_DIR)/lane_trim.odb eco/hold_trim.tcl eco/hold_trim_settings.tcl flow/flow_constraints.tcl \
+                   flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+                   flow/settings/final.tcl $(CORNER_COMMON)
 # the metal-only trial on the routed layout of release 1.2
 inputs.metal_trial := $(FLOW_DIR)/13_final.odb eco/metal_trial.tcl flow/flow_constraints.tcl flow/settings/floorplan.tcl \
                       flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/final.tcl \
@@ -226,6 +229,8 @@ lane-eco: $(FLOW_DIR)/lane_eco.odb
 
 lane-trim: $(FLOW_DIR)/lane_trim.odb
 
+hold-trim: $(FLOW_DIR)/hold_trim.odb
+
 # the flow that CI runs: stages up to the stitched global placement, then the floorplan and scan check
 ci-flow: $(FLOW_DIR)/8_scan_stitch.odb check-floorplan
 
@@ -247,7 +252,7 @@ $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
 	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(SYNTH_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 
-$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/lane_trim.sha $(FLOW_DIR)/metal_trial.sha \
+$(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/lane_trim.sha $(FLOW_DIR)/hold_trim.sha $(FLOW_DIR)/metal_trial.sha \
         $(FLOW_DIR)/marker_eco.sha: \
         $(FLOW_DIR)/%.sha: $$(inputs.$$*) FORCE
 	$(stamp)

@@ -1,6 +1,6 @@
 # Release 2.0: the 1.25 GHz speed grade, new base layers from the tree's RTL (the function and registers of release
 # 1.3) on the outline, pins and pin order of release 1.3, with the spare clusters, decap and lane cells of release
-# 1.2, and the lane trim ECO on its routed layout (eco/lane_trim.tcl). The locked limits of the speed grade;
+# 1.2, and the lane and hold trim ECOs on its routed layout (eco/). The locked limits of the speed grade;
 # ports, memories, scan and crossings as in signoff/pgen.toml, which signs off release 1.0; the constraints of
 # constraints/speed_1250 carry the 0.8 ns clock.
 include = "signoff/pgen_1250.limits.toml"
@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/synth-2.0/pgen.v"
-def = "build/flow-2.0/lane_trim.def"
-gds = "build/flow-2.0/lane_trim.gds"
+def = "build/flow-2.0/hold_trim.def"
+gds = "build/flow-2.0/hold_trim.gds"
 
 # Against the routed layout of release 1.3: the ports, pin shapes, pin order and outline stand, so that 2.0 drops
 # into the place of 1.3. Logic and placement are not kept: 2.0 is a new synthesis and layout at its own clock.
