@@ -284,8 +284,12 @@ the release, since the second review's run from S1 too.
        takes half of the free rows and leaves the rest to hold buffers and
        later ECOs. No flop is moved to SLVT for the grade: the final
        netlist has 171 SLVT flops of 9,963, against 197 in release 1.2.
+       Detailed routing left the register port's write data into two voice
+       SRAMs at 2.9 ps at FF; a hold trim ECO on the routed database puts a
+       BUFx2 in front of them, in sites that fill held, and the worst hold at
+       FF is 7.0 ps in both modes (run r36).
      - hold at FF in both modes at sign-off, the own clock tree check and
-       the utilization check's decap floor (run r33)
+       the utilization check's decap floor (runs r33, r36)
 
 Weaknesses of the testbench
 ---------------------------

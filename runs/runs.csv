@@ -34,3 +34,4 @@ r32,2026-12-23,79e5c14,route,+0.0164,0,+0.0039,0,0,9950,69667,release 2.0 layout
 r33,2026-12-23,774a128,sign-off,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0: SIGNOFF OPEN of pgen_1250 (25 passed); locked bench runs tables and rst_core fail their scenario checks at 0.8 ns (pass at 0.887 ns and longer) so coverage mutants gatesim open; own lane table 12.4 ps; recorded
 r34,2026-12-23,652f9db,release,+0.0232,0,+0.0029,0,0,9950,69667,release 2.0 from a clean checkout: SIGNOFF OPEN of pgen_1250 as r33 (record 23 of 23); own checks pass but the lane table; CI 16 passed in 710 and 725 s from an empty HOME, lock check PASS
 r35,2026-12-23,5c9733d,sign-off,+0.0232,0,+0.0029,0,0,9950,69667,bench runs tables and rst_core traced in a copy of the bench (MARK word for 8348 after the end at 8000; reset after the lanes went idle); lane trim ECO dac_q[0] port buffer BUFx4f LVT: lanes -11.9 to +11.0 ps SS; SIGNOFF OPEN as r33 (26 passed; record 23 of 23); own checks pass after the ECO netlist left out decap
+r36,2026-12-23,7f67fdd,sign-off,+0.0232,0,+0.0070,0,0,9950,69671,hold trim ECO: resizer hold repair wanted 152 buffers for 8 endpoints and was dropped; one BUFx2 LVT per net in front of the late SRAM write-data loads of voices 0 and 1 (4 cells); hold at FF 2.9 to 7.0 ps; SIGNOFF OPEN as r35 (26 passed; record 23 of 23); own checks pass
