@@ -60,3 +60,18 @@ on them see less load and an earlier edge. Voice 3's bit 31 fell from
 which it judges on the flow's extraction (8.8 ps there). No other endpoint
 is under 9 ps. Every own check passes, the lane table at 11.9 ps as in run
 r35, and releases 1.0 to 1.3 rebuild byte for byte.
+
+Clean checkout
+--------------
+
+A fresh clone of commit 7f67fdd with ``build/`` linked to an empty folder ran
+``make signoff SIGNOFF_CORES=8`` (about 36 minutes, beside two drc draws at
+a time). It built the older layouts, the pins of release 1.2, synthesis at
+0.8 ns, the 2.0 layout with both trims, GDS and views, and read
+``SIGNOFF OPEN pgen_1250 (not signed off): 25 passed; open: bench, coverage,
+mutants, gatesim; not applicable: lock, ...``, with ``record 23 of 23``; the
+lock check is not applicable where the locked files cannot be found. Every
+own check passed, and make ended with status 0. ``git status`` then showed
+only ``doc/lane_table.rst``, which the run rewrote with the sum of the
+trimmed layout; that file equals the one committed after the clone
+(cce7b22).
