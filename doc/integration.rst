@@ -27,11 +27,11 @@ Release 2.0
 release 1.3, and the crossings are bounded by one period of 0.8 ns. The views
 come from the 2.0 layout (``make views``; ``RELEASE=1.3`` writes those of 1.3
 into ``build/views-1.3``) and read back within 0.5 ps of flat timing (runs
-r33, r35). Release 2.0 is not signed off: two runs of the bench miss their own
+r33, r35, r36). Release 2.0 is not signed off: two runs of the bench miss their own
 scenario checks at 0.8 ns (README, section Release 2.0).
 
 ======================================  =====================  =====================
-figure                                  release 2.0 (r35)      release 1.3 (r30)
+figure                                  release 2.0 (r36)      release 1.3 (r30)
 ======================================  =====================  =====================
 power at TT, ``workload`` run           55.8 mW                50.15 mW
 static drop, ``VDD`` / ``VSS``          1.82% / 1.20%          1.69% / 1.12%

@@ -75,3 +75,7 @@ own check passed, and make ended with status 0. ``git status`` then showed
 only ``doc/lane_table.rst``, which the run rewrote with the sum of the
 trimmed layout; that file equals the one committed after the clone
 (cce7b22).
+
+The views of the trimmed layout read back under a top with two copies within
+0.5 ps of flat timing at SS, 0.4 ps at TT and 0.3 ps at FF (``make
+readback``), as in run r35.
