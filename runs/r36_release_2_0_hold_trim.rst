@@ -79,3 +79,16 @@ trimmed layout; that file equals the one committed after the clone
 The views of the trimmed layout read back under a top with two copies within
 0.5 ps of flat timing at SS, 0.4 ps at TT and 0.3 ps at FF (``make
 readback``), as in run r35.
+
+``.ci/run`` ran in two fresh clones of commit cce7b22 with an empty ``HOME``
+and an empty ``build/``: one where the locked files cannot be found (667 s,
+the lock check not applicable) and one where they can (713 s, ``PASS lock 3
+of 3 items``). Both gave ``16 passed, 0 failed``; their sign-off steps on the
+2.0 sources read SIGNOFF PARTIAL with bench, coverage and mutants open under
+the rows of ``signoff/pending``.
+
+DRC over the whole die of the trimmed layout, as in run r35: the ten
+recorded seeds (``make drc-draws``) and sign-off's own draw all passed, 83
+windows stayed unread, and ``make drc-unread`` ran the flow's deck on them::
+
+    PASS drc unread windows: the deck ran on all 83 windows that no draw read, and every marker inside them is of a rule that the read windows also show (14 such rules)
