@@ -92,3 +92,7 @@ recorded seeds (``make drc-draws``) and sign-off's own draw all passed, 83
 windows stayed unread, and ``make drc-unread`` ran the flow's deck on them::
 
     PASS drc unread windows: the deck ran on all 83 windows that no draw read, and every marker inside them is of a rule that the read windows also show (14 such rules)
+
+``signoff run signoff/pgen_1250.toml --release -j 12`` on the trimmed layout
+read ``SIGNOFF FAIL pgen_1250 (not signed off): 26 passed; failed: bench,
+coverage, mutants, gatesim``, as in run r35.
