@@ -209,6 +209,7 @@ $(ECO_NETS): $(FLOW_DIR)/13_final.odb scripts/eco_nets.py eco/marker_low_nets.tx
 
 include tools/tools.mk
 include tools/unit.mk
+include eco/bench.mk
 
 synth: $(SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt

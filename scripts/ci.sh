@@ -33,9 +33,11 @@ step "sign-off of the sources and the bench (release 2.0)" \
 step "sources of releases 1.0 to 1.2, the fix reversed" make base
 step "sign-off of the release 1.2 sources and bench" \
     signoff run signoff/pgen_spares.toml --only "$CI_CHECKS" --out build/signoff/pgen_spares_ci
-for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250 pgen_1250.limits; do
+for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250 pgen_1250.limits pgen_bench_trial \
+        pgen_1250_bench_trial; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
+step "bench patch on the locked bench and on that of releases 1.0 to 1.2" make bench-patched
 step "stream FIFO flush unit test" make unit-fifo-flush
 step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow

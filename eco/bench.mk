@@ -1,0 +1,51 @@
+# testbench with its scenario steps placed in core cycles: a copy of tb/ with the patch of eco/, and for releases 1.0
+# to 1.2 that copy with the release 1.3 bench patch reversed; tb/ itself stays the locked bench
+BENCH_PATCH := eco/bench_schedule.patch
+TRIAL_DIR := $(BUILD)/bench-trial
+TRIAL_BENCH := $(TRIAL_DIR)/tb/pgen_tb.sv
+TRIAL_BENCH_1.2 := $(TRIAL_DIR)/release-1.2/tb/pgen_tb.sv
+
+.PHONY: bench-patched
+bench-patched: $(TRIAL_BENCH) $(TRIAL_BENCH_1.2)
+
+$(TRIAL_BENCH): tb/pgen_tb.sv $(BENCH_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/pgen_tb.sv $@
+	patch -s --fuzz=0 -d $(TRIAL_DIR) -p1 --no-backup-if-mismatch < $(BENCH_PATCH)
+
+$(TRIAL_BENCH_1.2): $(TRIAL_BENCH) eco/marker_low_bench.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TRIAL_BENCH) $@
+	patch -s -R --fuzz=0 -d $(TRIAL_DIR)/release-1.2 -p1 --no-backup-if-mismatch < eco/marker_low_bench.patch
+
+# Trial of the patched bench with sign-off's function checks, one case a folder. A case names its configuration,
+# the design file it starts from, its bench, the clk_core period and the checks. The RTL runs at five periods show
+# whether the schedule holds at any period; the netlists and the older releases' RTL run at their release's period.
+TRIAL_PERIODS := 0.70 0.75 0.80 0.8888 1.00
+TRIAL_CASES := $(TRIAL_PERIODS:%=rtl-%) gates-2.0 gates-1.3 rtl-1.2 measures-2.0 measures-1.3
+TRIAL_CORES := 4
+$(foreach period,$(TRIAL_PERIODS),$(eval TRIAL.rtl-$(period) := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) $(period) bench))
+TRIAL.gates-2.0 := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) 0.8 gatesim
+TRIAL.gates-1.3 := pgen_bench_trial design.json $(TRIAL_BENCH) 0.8888 gatesim
+TRIAL.rtl-1.2 := pgen_bench_trial $(BASE_DESIGN) $(TRIAL_BENCH_1.2) 0.8888 bench
+TRIAL.measures-2.0 := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) 0.8 coverage,mutants
+TRIAL.measures-1.3 := pgen_bench_trial design.json $(TRIAL_BENCH) 0.8888 coverage,mutants
+# the netlists of the gate-level cases, which make builds at their release
+TRIAL_MAKE.gates-2.0 := $(BUILD)/synth-2.0/pgen.v $(BUILD)/flow-2.0/hold_trim.odb RELEASE=2.0
+TRIAL_MAKE.gates-1.3 := $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/marker_eco.odb RELEASE=1.3
+
+.PHONY: bench-trial $(TRIAL_CASES:%=bench-trial-%)
+bench-trial: $(TRIAL_CASES:%=bench-trial-%)
+	python3 scripts/bench_trial.py $(foreach case,$(TRIAL_CASES),$(case)=$(TRIAL_DIR)/$(case)/signoff/report.json) \
+	    | tee $(TRIAL_DIR)/summary.txt
+
+$(TRIAL_CASES:%=bench-trial-%): bench-trial-%: $$(word 3,$$(TRIAL.$$*)) $$(word 2,$$(TRIAL.$$*)) scripts/bench_design.py
+	@mkdir -p $(TRIAL_DIR)/$*
+	$(if $(TRIAL_MAKE.$*),$(MAKE) --no-print-directory $(TRIAL_MAKE.$*))
+	python3 scripts/bench_design.py --design $(word 2,$(TRIAL.$*)) --bench $(word 3,$(TRIAL.$*)) \
+	    --period $(word 4,$(TRIAL.$*)) --output $(TRIAL_DIR)/$*/design.json
+	signoff run signoff/$(word 1,$(TRIAL.$*)).toml -D design=$(TRIAL_DIR)/$*/design.json $(TRIAL_FILES.$*) \
+	    --only $(word 5,$(TRIAL.$*)) --out $(TRIAL_DIR)/$*/signoff -j $(TRIAL_CORES) > $(TRIAL_DIR)/$*/signoff.log 2>&1 || true
+	@tail -1 $(TRIAL_DIR)/$*/signoff.log

@@ -1,0 +1,38 @@
+# Trial of the testbench with its scenario steps placed in core cycles, on the sources of releases 1.0 to 1.3
+# at the 1.125 GHz limits. Not a sign-off: the design file, which make writes (make bench-trial), names
+# the patched copy of the bench (eco/bench_schedule.patch) and sets the clk_core period of the trial, and
+# only the function checks are run. Memories and scan as in the release's configuration.
+include = "signoff/pgen.limits.toml"
+design = "$design"
+patience = 3
+
+[vars]
+design = "build/bench-trial/1.3-0.8888/design.json"
+synth = "build/synth-1.3/pgen.v"
+def = "build/flow-1.2/marker_eco.def"
+
+[files]
+synth = "$synth"
+def = "$def"
+
+# memories; the kit ships no model of the tap SRAM and a register-file model with other ports
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
