@@ -380,9 +380,20 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        ``clk_cfg`` and ``clk_seq``, and their scenario checks count core
        cycles. At 0.8 ns ``tables`` sends its MARK word for time base 8348,
        after its end at 8000, and ``rst_core``'s short reset falls after the
-       lanes have gone idle (run r35). At 0.8888 ns the MARK word has 31
-       cycles to spare. Both runs fail at 0.86 ns and shorter, with every
-       sample equal to the model's; the locked bench stays as it is.
+       lanes have gone idle (run r35). Both runs fail at 0.86 ns and
+       shorter, with every sample equal to the model's, and the locked bench
+       stays as it is. The patch ``eco/bench_schedule.patch`` places these
+       steps and that of ``sametime`` in core cycles or after a state that
+       the bench observes, and its copy of the bench passes every run from
+       0.70 to 1.0 ns (run r37).
+   * - Steps of the patched bench that still take a time in ns (release 2.0).
+     - The template loads of ``tables`` are 86 register accesses and end at
+       time base 5826 at 0.70 ns, against their bound of 6000. Below about
+       0.68 ns they overrun it. The counter reads of ``sametime`` end 46
+       cycles before the next chip's events are generated at 0.70 ns. The
+       allowances of ``check_table_bound`` count ``clk_cfg`` cycles for a
+       wait that counts core cycles, so they widen as the core clock speeds
+       up (run r37).
    * - The reach of single spare kinds after a metal fix (release 1.3).
      - Every cluster holds one XOR2 and one AO22, and all but one cluster are
        the only holder of them for some cells, so a fix that uses one
