@@ -171,7 +171,8 @@ not reached are ``pgen_fifo_read.sv:60``, ``pgen_fifo_write.sv:51`` and
 ``:56`` and the full flags of ``pgen_regs.sv:473`` and ``:483``.
 
 The default draw at 0.8 ns falls short of 1.3's 96.7%. It caught 28 of 30
-in two runs, one beside other cases and one alone with 8 cores. Mutant 20
+in three runs, one beside other cases, one alone with 8 cores and one of the
+mutant check alone with 4. Mutant 20
 survives at both periods, as in run r29. Mutant 1 (``pgen_merge_q.sv:293``,
 the reset value of ``released_earlier[1]``) survived at 0.8 ns, where
 sign-off's proof of it ran out of its 20 s CPU limit, and was set aside at
@@ -202,6 +203,16 @@ The second asked for 1000 busy samples, which the light traffic never has::
 ``scripts/bench_trial.py`` read the first copy's report as ``FAIL`` with
 exit status 1, and ``scripts/bench_design.py`` stops on a bench name that
 the design file does not hold and on a missing bench.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME in two fresh clones of commit da23ef6, which
+apply the patch in a step of their own (``make bench-patched``) and read the
+two trial configurations::
+
+    19 passed, 0 failed       (763 s, lock not applicable, the locked files are not found)
+    19 passed, 0 failed       (833 s, PASS  lock  3 of 3 items passed)
 
 Not run
 -------
