@@ -180,7 +180,11 @@ sign-off's proof of it ran out of its 20 s CPU limit, and was set aside at
 mutant holds voice 1 closed for the first cycle after a core reset, when the
 queue is empty, and ``make mutant-proofs`` proves it equivalent to the RTL
 again (``PROVED default_1: Verdict: EQUIVALENT (exit 0)``), so no test can
-catch it. The figure is a listed miss, not met.
+catch it. The mutant check alone at 0.8 ns with the short stream reset at
+5.0 ns set mutant 1 aside again (29 of 30), and with it at 3.0 ns left it a
+survivor (28 of 30), although the queue that holds the mutant is reset by
+``rst_core`` alone. The short stream reset stays at 2.0 ns for the coverage
+of the flush handshake, and the figure is a listed miss, not met.
 
 Scenario checks on a bad schedule
 ---------------------------------
