@@ -218,6 +218,15 @@ two trial configurations::
     19 passed, 0 failed       (763 s, lock not applicable, the locked files are not found)
     19 passed, 0 failed       (833 s, PASS  lock  3 of 3 items passed)
 
+From a fresh clone of commit bbee8e7 with an empty ``build/``, ``make
+signoff`` rebuilt every layout and read the release's sign-off as before,
+since the locked bench is what it runs. Every own check passed, and ``git
+status`` stayed clean::
+
+    SIGNOFF OPEN pgen_1250 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS lane table: 29 lanes within 11.9 ps of clk_fwd (target +-12 ps, window +-35 ps), SS and FF, ...
+    PASS release 1.3: make rebuilds the routed DEF of release 1.3 byte for byte (22ce84d15255)
+
 Not run
 -------
 
