@@ -26,20 +26,31 @@ $(TRIAL_BENCH_1.2): $(TRIAL_BENCH) eco/marker_low_bench.patch
 TRIAL_PERIODS := 0.70 0.75 0.80 0.8888 1.00
 TRIAL_CASES := $(TRIAL_PERIODS:%=rtl-%) gates-2.0 gates-1.3 rtl-1.2 measures-2.0 measures-1.3
 TRIAL_CORES := 4
+# release 1.3's coverage and mutant figures with the locked bench (run r30), which no measuring case may fall below
+TRIAL_FLOORS := lines_percent=98.4 branches_percent=97.2 mutants_percent=96.7 control_mutants_percent=95.0
 $(foreach period,$(TRIAL_PERIODS),$(eval TRIAL.rtl-$(period) := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) $(period) bench))
 TRIAL.gates-2.0 := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) 0.8 gatesim
 TRIAL.gates-1.3 := pgen_bench_trial design.json $(TRIAL_BENCH) 0.8888 gatesim
 TRIAL.rtl-1.2 := pgen_bench_trial $(BASE_DESIGN) $(TRIAL_BENCH_1.2) 0.8888 bench
 TRIAL.measures-2.0 := pgen_1250_bench_trial $(DESIGN.2.0) $(TRIAL_BENCH) 0.8 coverage,mutants
 TRIAL.measures-1.3 := pgen_bench_trial design.json $(TRIAL_BENCH) 0.8888 coverage,mutants
+# The mutant check's proof that sets aside mutant 1 (pgen_merge_q.sv:293, equivalent by make mutant-proofs) needs
+# about 19 s of the 20 s of processor time that sign-off gives it, and runs out on a loaded machine (run r38). In a
+# whole trial the two measuring cases therefore start after every other case, one after the other.
+TRIAL_MEASURES := $(filter measures-%,$(TRIAL_CASES))
+ifneq ($(filter bench-trial,$(MAKECMDGOALS)),)
+bench-trial-measures-2.0: | $(filter-out $(TRIAL_MEASURES:%=bench-trial-%),$(TRIAL_CASES:%=bench-trial-%))
+bench-trial-measures-1.3: | bench-trial-measures-2.0
+endif
 # the netlists of the gate-level cases, which make builds at their release
 TRIAL_MAKE.gates-2.0 := $(BUILD)/synth-2.0/pgen.v $(BUILD)/flow-2.0/hold_trim.odb RELEASE=2.0
 TRIAL_MAKE.gates-1.3 := $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/marker_eco.odb RELEASE=1.3
 
 .PHONY: bench-trial $(TRIAL_CASES:%=bench-trial-%)
 bench-trial: $(TRIAL_CASES:%=bench-trial-%)
-	python3 scripts/bench_trial.py $(foreach case,$(TRIAL_CASES),$(case)=$(TRIAL_DIR)/$(case)/signoff/report.json) \
-	    | tee $(TRIAL_DIR)/summary.txt
+	python3 scripts/bench_trial.py $(TRIAL_FLOORS:%=--floor %) \
+	    $(foreach case,$(TRIAL_CASES),$(case)=$(TRIAL_DIR)/$(case)/signoff/report.json) > $(TRIAL_DIR)/summary.txt; \
+	    status=$$?; cat $(TRIAL_DIR)/summary.txt; exit $$status
 
 $(TRIAL_CASES:%=bench-trial-%): bench-trial-%: $$(word 3,$$(TRIAL.$$*)) $$(word 2,$$(TRIAL.$$*)) scripts/bench_design.py
 	@mkdir -p $(TRIAL_DIR)/$*
