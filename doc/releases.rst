@@ -127,8 +127,11 @@ of ``rst_seq`` to 2.0 ns. ``make bench-patched`` applies it to a copy, and
 ``tb/pgen_tb.sv`` stays the locked bench. With the copy every run passes on
 the RTL at 0.70, 0.75, 0.8, 0.8888 and 1.0 ns, on the netlists of 2.0 at 0.8
 ns and of 1.3 at 0.8888 ns, and on the RTL of releases 1.0 to 1.2. Coverage
-is 99.1% of lines and 98.7% of branches. The default mutant draw catches
-96.7% at 0.8888 ns and 93.3% at 0.8 ns, and the control draw 95% at both.
+is 99.1% of lines and 98.7% of branches. The default mutant draw caught
+96.7% at 0.8888 ns and 93.3% at 0.8 ns in run r37. Run r38 found that the
+load of the machine, not the bench, decided the one extra survivor at 0.8 ns:
+with the measuring cases run alone, the default draw catches 96.7% at both
+periods, and the control draw 95% at both.
 
 From a clean checkout of 7f67fdd, ``make signoff`` read SIGNOFF OPEN with 25
 passed, the lock check not applicable where the locked files cannot be
@@ -158,9 +161,12 @@ Release 2.0 leaves these weak points:
   SRAM stay on (run r36).
 * The locked bench fails ``tables`` and ``rst_core`` at 0.8 ns. Its patched
   copy passes every run but still takes the template loads of ``tables`` in
-  ns, so they pass their bound of 6000 cycles only down to about 0.68 ns,
-  and with it the default mutant draw catches 28 of 30 at 0.8 ns, because
-  sign-off's proof of the equivalent mutant 1 runs out of time (run r37).
+  ns, so they pass their bound of 6000 cycles only down to about 0.68 ns
+  (run r37).
+* Sign-off's proof that sets the equivalent mutant 1 aside needs about 19 s
+  of its 20 s of processor time, so the default draw reads 96.7% on a quiet
+  machine and 93.3% beside other work, with the same RTL and bench (runs
+  r37, r38).
 
 Release 1.3
 -----------

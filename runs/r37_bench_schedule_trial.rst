@@ -186,6 +186,12 @@ survivor (28 of 30), although the queue that holds the mutant is reset by
 ``rst_core`` alone. The short stream reset stays at 2.0 ns for the coverage
 of the flush handshake, and the figure is a listed miss, not met.
 
+Correction from run r38: the stream reset width did not decide mutant 1.
+Its proof is the same in every trial and needs nearly all of its 20 s of
+processor time; the 3.0 ns and 5.0 ns trials ran side by side, and the load
+of the machine decided which proof finished. With the measuring cases run
+alone, the default draw catches 29 of 30 (96.7%) at 0.8 ns as well.
+
 Scenario checks on a bad schedule
 ---------------------------------
 
