@@ -35,8 +35,8 @@ r37, mutant check alone, 4 cores         0.8 ns       a CI run               ran
 r37, 3.0 ns stream reset, 4 cores        0.8 ns       the 5.0 ns trial       ran out of its 20 s             survived
 r37, 5.0 ns stream reset, 4 cores        0.8 ns       the 3.0 ns trial       proved, search 15.18 s          set aside
 r38, q1, mutant check alone, 4 cores     0.8 ns       nothing                proved, search 16.75 s          set aside
-r38, measures-2.0                        0.8 ns       nothing                proved, search 15.52 s          set aside
-r38, measures-1.3                        0.8888 ns    nothing                proved, search 15.59 s          set aside
+r38, measures-2.0                        0.8 ns       its coverage           proved, search 15.52 s          set aside
+r38, measures-1.3                        0.8888 ns    its coverage           proved, search 15.59 s          set aside
 =======================================  ===========  =====================  ==============================  =========
 
 Of the four runs of run r37 at 0.8 ns with the 2.0 ns stream reset, three
@@ -59,7 +59,8 @@ Change (commit 2bf0895)
 
 * ``eco/bench.mk``: in ``make bench-trial`` the two measuring cases start
   after every other case, and ``measures-1.3`` after ``measures-2.0``, so
-  no other trial case shares the machine with their proofs. The bench, the
+  no other trial case shares the machine with their proofs. Within a case,
+  sign-off still runs the coverage check beside the mutant check. The bench, the
   patch, the seeds and the number of cores (4) are unchanged. A measuring
   case made on its own (``make bench-trial-measures-2.0``) keeps no order.
 * ``scripts/bench_trial.py`` takes ``--floor FIGURE=PERCENT``, and
@@ -83,7 +84,8 @@ Results
 ``make -j 4 bench-trial TRIAL_CORES=4`` on commit 2bf0895 with nothing
 else on the machine, 34 min 20 s. The eight other cases ran four at a time,
 then ``measures-2.0`` from 06:49 to 06:58 and ``measures-1.3`` from 06:58
-to 07:15::
+to 07:08. The summary, without the ``bench_cycles`` lines of the RTL cases,
+which equal run r37's::
 
     PASS rtl-0.70: PARTIAL, bench pass, 17 items passed
     PASS rtl-0.75: PARTIAL, bench pass, 17 items passed
@@ -120,6 +122,15 @@ mutant 107 of the control draw, as in runs r29, r30 and r37, and sign-off set
 aside mutants 1 and 7 of the default draw and 91 of the control draw. The
 bench, gate-level and older-release cases repeat run r37's results, with the
 same cycle counts.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 2070a00, beside the
+locked files, in 712 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    19 passed, 0 failed
 
 Weakness
 --------
