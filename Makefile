@@ -195,7 +195,7 @@ $(BASE_DESIGN): design.json $(RTL) $(wildcard rtl/sim/*.sv) tb/pgen_tb.sv model/
 	rm -rf $(BASE_DIR)
 	mkdir -p $(BASE_DIR)
 	cp -r rtl tb model $(BASE_DIR)/
-	for patch in $(PATCHES); do patch -s -R -d $(BASE_DIR) -p1 --no-backup-if-mismatch < $$patch; done
+	for patch in $(PATCHES); do patch -s -R --fuzz=0 -d $(BASE_DIR) -p1 --no-backup-if-mismatch < $$patch; done
 	python3 scripts/patched_design.py --design design.json --prefix $(BASE_DIR) --output $@
 
 $(SYNTH_DIR.1.3)/inputs.sha: $(inputs.synth-1.3) FORCE
@@ -209,7 +209,7 @@ $(ECO_NETS): $(FLOW_DIR)/13_final.odb scripts/eco_nets.py eco/marker_low_nets.tx
 
 include tools/tools.mk
 include tools/unit.mk
-include eco/bench.mk
+include tests/bench_trial.mk
 
 synth: $(SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt

@@ -37,7 +37,6 @@ for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250 p
         pgen_1250_bench_trial; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
-step "bench patch on the locked bench and on that of releases 1.0 to 1.2" make bench-patched
 step "stream FIFO flush unit test" make unit-fifo-flush
 step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow

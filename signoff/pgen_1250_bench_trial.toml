@@ -1,7 +1,7 @@
-# Trial of the testbench with its scenario steps placed in core cycles, on the sources of release 2.0 at the
-# 1.25 GHz speed grade's limits. Not a sign-off: the design file, which make writes (make bench-trial), names
-# the patched copy of the bench (eco/bench_schedule.patch) and sets the clk_core period of the trial, and
-# only the function checks are run. Memories and scan as in the release's configuration.
+# Trial of the testbench's schedule, on the sources of release 2.0 at the 1.25 GHz speed grade's limits. Not a
+# sign-off: the design file, which make writes (make bench-trial), names the tree's bench and sets the clk_core
+# period of the trial, and only the function checks are run.
+# Memories and scan as in the release's configuration.
 include = "signoff/pgen_1250.limits.toml"
 design = "$design"
 patience = 3

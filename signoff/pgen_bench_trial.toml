@@ -1,7 +1,7 @@
-# Trial of the testbench with its scenario steps placed in core cycles, on the sources of releases 1.0 to 1.3
-# at the 1.125 GHz limits. Not a sign-off: the design file, which make writes (make bench-trial), names
-# the patched copy of the bench (eco/bench_schedule.patch) and sets the clk_core period of the trial, and
-# only the function checks are run. Memories and scan as in the release's configuration.
+# Trial of the testbench's schedule, on the sources of releases 1.0 to 1.3 at the 1.125 GHz limits. Not a
+# sign-off: the design file, which make writes (make bench-trial), names the bench of the tree or of the copy of
+# make base and sets the clk_core period of the trial, and only the function checks are run.
+# Memories and scan as in the release's configuration.
 include = "signoff/pgen.limits.toml"
 design = "$design"
 patience = 3

@@ -1,28 +1,14 @@
-# testbench with its scenario steps placed in core cycles: a copy of tb/ with the patch of eco/, and for releases 1.0
-# to 1.2 that copy with the release 1.3 bench patch reversed; tb/ itself stays the locked bench
-BENCH_PATCH := eco/bench_schedule.patch
+# Trial of the bench's schedule: its scenario steps are placed in core cycles, so that every run passes at any clk_core
+# period. Not a sign-off: sign-off's function checks, one case a folder, on tb/ itself and, for releases 1.0 to 1.2,
+# on the copy of make base with the release 1.3 bench patch reversed. A case names its configuration, the design
+# file it starts from, its bench, the clk_core period and the checks. The RTL runs at five periods show whether the
+# schedule holds at any period; the netlists and the older releases' RTL run at their release's period.
 TRIAL_DIR := $(BUILD)/bench-trial
-TRIAL_BENCH := $(TRIAL_DIR)/tb/pgen_tb.sv
-TRIAL_BENCH_1.2 := $(TRIAL_DIR)/release-1.2/tb/pgen_tb.sv
+TRIAL_BENCH := tb/pgen_tb.sv
+TRIAL_BENCH_1.2 := $(BASE_DIR)/tb/pgen_tb.sv
 
-.PHONY: bench-patched
-bench-patched: $(TRIAL_BENCH) $(TRIAL_BENCH_1.2)
+$(TRIAL_BENCH_1.2): $(BASE_DESIGN)
 
-$(TRIAL_BENCH): tb/pgen_tb.sv $(BENCH_PATCH)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp tb/pgen_tb.sv $@
-	patch -s --fuzz=0 -d $(TRIAL_DIR) -p1 --no-backup-if-mismatch < $(BENCH_PATCH)
-
-$(TRIAL_BENCH_1.2): $(TRIAL_BENCH) eco/marker_low_bench.patch
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(TRIAL_BENCH) $@
-	patch -s -R --fuzz=0 -d $(TRIAL_DIR)/release-1.2 -p1 --no-backup-if-mismatch < eco/marker_low_bench.patch
-
-# Trial of the patched bench with sign-off's function checks, one case a folder. A case names its configuration,
-# the design file it starts from, its bench, the clk_core period and the checks. The RTL runs at five periods show
-# whether the schedule holds at any period; the netlists and the older releases' RTL run at their release's period.
 TRIAL_PERIODS := 0.70 0.75 0.80 0.8888 1.00
 TRIAL_CASES := $(TRIAL_PERIODS:%=rtl-%) gates-2.0 gates-1.3 rtl-1.2 measures-2.0 measures-1.3
 TRIAL_CORES := 4
