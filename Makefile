@@ -86,6 +86,10 @@ RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
 RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
 RELEASE_DEF.1.2 := $(BUILD)/flow-1.2/13_final.def
 RELEASE_DEF.1.3 := $(BUILD)/flow-1.2/marker_eco.def
+RELEASE_DEF.2.0 := $(BUILD)/flow-2.0/hold_trim.def
+# the releases whose routed DEFs the own checks rebuild against their sums: the older ones, and the release
+# itself once its sum is committed
+REBUILT_RELEASES := $(OLD_RELEASES) $(filter 2.0,$(RELEASE))
 # results that follow the release's layout have a folder or name of their own for the older releases, so that
 # switching RELEASE never leaves another release's views in their place
 RELEASE_SUFFIX := $(if $(filter-out $(CURRENT_RELEASE),$(RELEASE)),-$(RELEASE))
@@ -428,7 +432,7 @@ pin-table:
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
 OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3 2.0,$(RELEASE)),spares) \
               $(if $(filter 1.3,$(RELEASE)),metal-fix undecided) \
-              $(OLD_RELEASES:%=release-%)
+              $(REBUILT_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
 OWN_LAYOUT := $(LAYOUT)
 OWN_NETLIST ?= $(FLOW_DIR)/$(OWN_LAYOUT).v
@@ -601,8 +605,8 @@ $(BUILD)/$(TOP)_spares.png: $(FLOW_DIR)/$(LAYOUT).odb scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(FINAL_DEF) $(addprefix --lef ,$(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)) \
 	    --reach $(SPARE_DISTANCE_MAX) --output $@
 
-# the routed DEFs of the older releases, rebuilt by make, against their recorded sums
-$(OLD_RELEASES:%=own-release-%): own-release-%:
+# the routed DEFs of the releases, rebuilt by make, against their recorded sums
+$(REBUILT_RELEASES:%=own-release-%): own-release-%:
 	@mkdir -p $(OWN_DIR)
 	@status=0; { \
 	    $(MAKE) --no-print-directory $(basename $(RELEASE_DEF.$*)).odb RELEASE=$* && \
