@@ -24,32 +24,38 @@ TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 # signed off with its own configuration and a lane target of +-12 ps inside the +-35 ps window; 1.2 is a new layout
 # of the same netlist in a folder of its own, with spare clusters, decap and the lane cells of 1.1; 1.3 is a
 # functional metal-only ECO on the spares of 1.2 (marker_eco), whose RTL and bench are the tree's
-# 2.0, the default, is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own,
-# with a lane trim ECO (lane_trim) and a hold trim ECO (hold_trim) on its routed layout
-RELEASE ?= 2.0
-CURRENT_RELEASE := 2.0
+# 2.0 is the 1.25 GHz speed grade: new base layers from the tree's RTL, in a flow folder of its own, with a lane
+# trim ECO (lane_trim) and a hold trim ECO (hold_trim) on its routed layout
+# 3.0, the default, is the compact outline: the function of 1.3 at the 1.125 GHz clock on new base layers from the
+# synthesis of the tree's RTL (that of 1.3), in a smaller outline, in a flow folder of its own
+RELEASE ?= 3.0
+CURRENT_RELEASE := 3.0
 LAYOUT.1.0 := 13_final
 LAYOUT.1.1 := lane_eco
 LAYOUT.1.2 := 13_final
 LAYOUT.1.3 := marker_eco
 LAYOUT.2.0 := hold_trim
+LAYOUT.3.0 := 13_final
 FLOW_RELEASE.1.0 := 1.0
 FLOW_RELEASE.1.1 := 1.0
 FLOW_RELEASE.1.2 := 1.2
 FLOW_RELEASE.1.3 := 1.2
 FLOW_RELEASE.2.0 := 2.0
+FLOW_RELEASE.3.0 := 3.0
 SIGNOFF_CONFIG.1.0 := $(TOP)
 SIGNOFF_CONFIG.1.1 := $(TOP)_eco
 SIGNOFF_CONFIG.1.2 := $(TOP)_spares
 SIGNOFF_CONFIG.1.3 := $(TOP)_marker
 SIGNOFF_CONFIG.2.0 := $(TOP)_1250
+SIGNOFF_CONFIG.3.0 := $(TOP)_compact
 LANE_TARGET.1.0 := 35
 LANE_TARGET.1.1 := 12
 LANE_TARGET.1.2 := 12
 LANE_TARGET.1.3 := 12
 LANE_TARGET.2.0 := 12
+LANE_TARGET.3.0 := 12
 ifeq ($(LAYOUT.$(RELEASE)),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0, not $(RELEASE))
 endif
 # constraints of the speed grade: clk_core at 1.125 GHz up to release 1.3, at 1.25 GHz from 2.0, where the clocks,
 # the crossings' bound and the clk_core scan ports' budget take their figures from constraints/speed_1250
@@ -63,13 +69,17 @@ SDC_SHIFT.1250 := constraints/clocks_shift.sdc constraints/electrical.sdc constr
 SDC_FUNC := $(SDC_FUNC.$(SPEED))
 SDC_SHIFT := $(SDC_SHIFT.$(SPEED))
 # synthesis: releases 1.0 to 1.3 take their layouts from that of the copy with the fix reversed (make base),
-# 2.0 from the tree's RTL at its own clock, with the design file of the speed grade
+# 2.0 from the tree's RTL at its own clock, with the design file of the speed grade, and 3.0 from the synthesis of
+# the tree's RTL that is the reference of release 1.3 (make synth-1.3)
 DESIGN.2.0 := design_1250.json
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 2.0,$(RELEASE)),-2.0)
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 2.0,$(RELEASE)),-2.0)$(if $(filter 3.0,$(RELEASE)),-1.3)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-# the flow of a release, its folder and the routed layout that GDS, views and sign-off take
+# the flow of a release, its folder and the routed layout that GDS, views and sign-off take; OUTLINE names one of
+# release 3.0's outline trials (flow/settings/floorplan.tcl), which runs in a folder of its own
 FLOW_RELEASE := $(FLOW_RELEASE.$(RELEASE))
-FLOW_DIR := $(BUILD)/$(if $(filter 1.0,$(FLOW_RELEASE)),flow,flow-$(FLOW_RELEASE))
+OUTLINE ?=
+export OUTLINE
+FLOW_DIR := $(BUILD)/$(if $(filter 1.0,$(FLOW_RELEASE)),flow,flow-$(FLOW_RELEASE))$(if $(OUTLINE),-$(OUTLINE))
 LAYOUT := $(LAYOUT.$(RELEASE))
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 FINAL_DEF := $(FLOW_DIR)/$(LAYOUT).def
@@ -81,6 +91,7 @@ OLD_RELEASES.1.1 := 1.0 1.1
 OLD_RELEASES.1.2 := 1.0 1.1
 OLD_RELEASES.1.3 := 1.0 1.1 1.2
 OLD_RELEASES.2.0 := 1.0 1.1 1.2 1.3
+OLD_RELEASES.3.0 := 1.0 1.1 1.2 1.3 2.0
 OLD_RELEASES := $(OLD_RELEASES.$(RELEASE))
 RELEASE_DEF.1.0 := $(BUILD)/flow/13_final.def
 RELEASE_DEF.1.1 := $(BUILD)/flow/lane_eco.def
@@ -102,8 +113,9 @@ STAGES.1.0 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_pla
               10_cts 11_global_route 12_detail_route 13_final 14_eco
 STAGES.1.2 := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 8_1_spares \
               9_detail_place 10_cts 11_global_route 11_1_decap 12_detail_route 13_final
-# release 2.0 runs the stages of 1.2 at its own clock, on the outline of 1.3
+# release 2.0 runs the stages of 1.2 at its own clock, on the outline of 1.3, and release 3.0 on its own outline
 STAGES.2.0 := $(STAGES.1.2)
+STAGES.3.0 := $(STAGES.1.2)
 STAGES := $(STAGES.$(FLOW_RELEASE))
 # the stage before $(1) in the release's list
 stages_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call stages_before,$(1),$(wordlist 2,99,$(2))))
@@ -111,14 +123,16 @@ previous = $(lastword $(call stages_before,$(1),$(STAGES)))
 STAGE_COMMON := flow/open.tcl flow/settings/common.tcl $(SDC_FUNC)
 CORNER_COMMON := flow/open_corners.tcl flow/settings/common.tcl flow/settings/corners.tcl flow/report_timing.tcl $(SDC_FUNC)
 # the synthesis of releases 1.0 to 1.2, from the copy of the sources with the fix reversed
-SYNTH_DESIGN = $(if $(filter 2.0,$(RELEASE)),$(DESIGN.2.0),$(BASE_DESIGN))
-SYNTH_RTL = $(if $(filter 2.0,$(RELEASE)),$(RTL),$(BASE_RTL))
+SYNTH_DESIGN = $(if $(filter 2.0,$(RELEASE)),$(DESIGN.2.0),$(if $(filter 3.0,$(RELEASE)),design.json,$(BASE_DESIGN)))
+SYNTH_RTL = $(if $(filter 2.0 3.0,$(RELEASE)),$(RTL),$(BASE_RTL))
 inputs.synth = $(SYNTH_DESIGN) tools/synth.tcl $(SDC_FUNC)
 inputs.1_floorplan := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC_FUNC)
 inputs.2_macros := $(FLOW_DIR)/1_floorplan.odb flow/2_macros.tcl flow/settings/macros.tcl $(STAGE_COMMON)
 inputs.3_pins := $(FLOW_DIR)/2_macros.odb flow/3_pins.tcl flow/settings/pins.tcl $(STAGE_COMMON)
-# release 2.0 keeps the pins of release 1.3, which are those that release 1.2 placed
-PIN_PLACES := $(if $(filter 2.0,$(FLOW_RELEASE)),$(FLOW_DIR)/pin_places.tcl)
+# release 2.0 keeps the pins of release 1.3, which are those that release 1.2 placed; release 3.0 places them
+# again on its own edges from those of 1.3, in the same order and on the same layers
+PIN_PLACES := $(if $(filter 2.0 3.0,$(FLOW_RELEASE)),$(FLOW_DIR)/pin_places.tcl)
+PIN_PLACES_MODE.3.0 := --relative
 PIN_SOURCE_DEF := $(BUILD)/flow-1.2/3_pins.def
 export PIN_PLACES
 inputs.3_pins += $(PIN_PLACES)
@@ -142,13 +156,13 @@ inputs.13_final := $(FLOW_DIR)/12_detail_route.odb flow/13_final.tcl flow/flow_c
 # the ECO reads sign-off's parasitics when ECO_SPEF_DIR names its folder (build/signoff/pgen/parasitics)
 ECO_SPEF_DIR ?=
 export ECO_SPEF_DIR
-ifeq ($(FLOW_RELEASE),2.0)
+ifneq ($(filter 2.0 3.0,$(FLOW_RELEASE)),)
 $(PIN_SOURCE_DEF): FORCE
-	$(MAKE) --no-print-directory $(BUILD)/flow-1.2/3_pins.odb RELEASE=1.2
+	$(MAKE) --no-print-directory $(BUILD)/flow-1.2/3_pins.odb RELEASE=1.2 OUTLINE=
 
 $(PIN_PLACES): $(PIN_SOURCE_DEF) scripts/pin_places.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_places.py --def $< --output $@
+	python3 scripts/pin_places.py --def $< $(PIN_PLACES_MODE.$(FLOW_RELEASE)) --output $@
 endif
 
 # the lane window ECO of release 1.1 on the routed layout of release 1.0
@@ -251,11 +265,14 @@ picture: $(BUILD)/$(TOP)_placed.png
 $(BUILD)/$(TOP)_placed.png: $(FLOW_DIR)/9_detail_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture.log
 
-# content stamps: a stage runs again only when the sums of its inputs, or the settings passed to it, change
+# content stamps: a stage runs again only when the sums of its inputs, or the settings passed to it, change;
+# release 3.0 takes the synthesis of release 1.3 and its stamp, above
+ifneq ($(SYNTH_DIR),$(SYNTH_DIR.1.3))
 $(SYNTH_DIR)/inputs.sha: $(inputs.synth) FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(SYNTH_RTL); echo "$(SLOW_LIBS) $(SDC_FUNC)"; } > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
+endif
 
 $(STAGES:%=$(FLOW_DIR)/%.sha) $(FLOW_DIR)/lane_eco.sha $(FLOW_DIR)/lane_trim.sha $(FLOW_DIR)/hold_trim.sha $(FLOW_DIR)/metal_trial.sha \
         $(FLOW_DIR)/marker_eco.sha: \
@@ -405,12 +422,19 @@ SIGNOFF_INPUTS.1.1 := $(SIGNOFF_INPUTS.1.0)
 SIGNOFF_INPUTS.1.2 := $(SIGNOFF_INPUTS.1.0)
 SIGNOFF_INPUTS.1.3 := design.json $(RTL) $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/13_final.odb $(BUILD)/flow-1.2/final.gds
 SIGNOFF_INPUTS.2.0 := $(DESIGN.2.0) $(RTL) $(SYNTH_NETLIST)
+# release 3.0: the synthesis of release 1.3, and the routed layout of 1.3 for the ports and pin order it keeps
+SIGNOFF_INPUTS.3.0 := design.json $(RTL) $(SYNTH_NETLIST.1.3) $(BUILD)/flow-1.2/marker_eco.odb
 signoff: $(FINAL_GDS) views routed-picture old-releases $(SIGNOFF_INPUTS.$(RELEASE))
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml $(if $(filter 1.0,$(RELEASE)),-D layout=$(LAYOUT)) \
 	    -j $(SIGNOFF_CORES) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# IR at a placement, for outline trials before routing (scripts/trial_ir.tcl): release 1.3's power at sign-off,
+# 50.15 mW (run r30), less the 10.4 mW that the limits state for the macros, spread over the standard cells
+TRIAL_IR_CELL_MW := 39.75
+TRIAL_IR_MACRO_MW := fakeram_256x64 2.0 fakeram7_256x32 0.6 fakeram7_128x64 0.6 fakeregfile_128x64 0.6
 
 FORCE:
 
@@ -430,7 +454,7 @@ pin-table:
 	python3 scripts/pin_table.py --def $(FINAL_DEF) --output doc/pin_table.rst
 
 # own checks of the targets that sign-off does not measure, on the final layout unless told otherwise
-OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3 2.0,$(RELEASE)),spares) \
+OWN_CHECKS := scan four-state utilization vt-share clock-tree lane-table $(if $(filter 1.2 1.3 2.0 3.0,$(RELEASE)),spares) \
               $(if $(filter 1.3,$(RELEASE)),metal-fix undecided) \
               $(REBUILT_RELEASES:%=release-%)
 OWN_DIR := $(BUILD)/own_checks
@@ -453,11 +477,14 @@ OWN_LANE_DOC := $(if $(filter none,$(OWN_SPEF_SS) $(OWN_SPEF_FF))$(RELEASE_SUFFI
 # limits of the specification
 SLVT_SHARE_MAX := 28
 CLOCK_SKEW_MAX := 80
-# the release's own aim for the clk_core skew, inside that limit (release 2.0, for the hold margin of its scan links)
+# the release's own aim for the clk_core skew, inside that limit (releases 2.0 and 3.0, for the hold margin of their
+# scan links)
 CLOCK_SKEW_AIM.2.0 := 30
-# the release's own floor for decap, in percent of the free row area (release 2.0, whose decap leaves room for the
-# hold buffers of the ECO)
+CLOCK_SKEW_AIM.3.0 := 30
+# the release's own floor for decap, in percent of the free row area (releases 2.0 and 3.0, whose decap leaves room for
+# the hold buffers of the ECO)
 DECAP_SHARE_MIN.2.0 := 25
+DECAP_SHARE_MIN.3.0 := 25
 CLOCK_INSERTION_MAX := 350
 LANE_WINDOW := 35
 # the release's own target for the lanes, inside that window

@@ -28,6 +28,13 @@ proc verdict {name problems} {
 if {[catch {
     foreach file [lsort [glob $::env(CHECK_SETTINGS)/*.tcl]] { source $file }
     if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} { source $::env(CHECK_CASE) }
+    # release 3.0, the compact outline: its own utilization, its core in sites and rows, and a die of at most
+    # 20,679 um2, 15% under that of releases 1.0 to 2.0
+    if {$flow_release eq "3.0"} {
+        set target_utilization 0.72
+        set target_core {2250 543}
+        set target_die_area_max 20679
+    }
 
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $memory_lefs] { read_lef $lef }
@@ -63,6 +70,23 @@ if {[catch {
     if {abs($aspect - $target_aspect) > $aspect_margin} { lappend problems [format "die aspect %.3f" $aspect] }
     if {abs($aspect_ratio - $target_aspect) > 1e-9} { lappend problems "the settings ask for $aspect_ratio" }
     verdict [format "aspect %.3f" $aspect] $problems
+
+    # outline: the core in sites and rows and the die area, where the release gives them
+    if {[info exists target_core]} {
+        set problems {}
+        set row [lindex [$block getRows] 0]
+        set site_width [[$row getSite] getWidth]
+        set row_height [[$row getSite] getHeight]
+        set core_size [list [expr {[$core dx] / $site_width}] [expr {[$core dy] / $row_height}]]
+        if {$core_size ne $target_core} { lappend problems "the core is [join $core_size { x }] sites and rows" }
+        if {![info exists core_sites] || [list $core_sites $core_rows] ne $target_core} {
+            lappend problems "the settings give no core of [join $target_core { x }]"
+        }
+        set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+        if {$die_area > $target_die_area_max} { lappend problems [format "die area %.0f um2" $die_area] }
+        verdict [format "outline: core %s sites and rows, die %.0f um2 (at most %s)" [join $core_size { x }] $die_area \
+            $target_die_area_max] $problems
+    }
 
     # macros: orientation, fixed place, halo, and no row inside the halo
     set problems {}

@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 set flow_release $::env(FLOW_RELEASE)
 set threads 8
+# release 3.0 runs on four threads, so that its outline trials run side by side
+if {$flow_release eq "3.0"} {
+    set threads 4
+}
 
 # libraries: the slow corner, lvt and slvt
 set site asap7sc7p5t

@@ -5,8 +5,8 @@ set clock_wire_layer M5
 set clock_max_skew 40
 # release 2.0 aims the clk_core tree at 30 ps of skew or less, with 80 ps the limit, so that its scan links keep
 # their hold margin at FF: at a target of 40 ps its first tree spread the sinks over 34 ps, the voices' SRAM clock
-# pins earliest
-if {$flow_release eq "2.0"} {
+# pins earliest; release 3.0 keeps that aim
+if {$flow_release in {2.0 3.0}} {
     set clock_max_skew 20
 }
 
@@ -37,6 +37,12 @@ if {$flow_release ne "1.0"} {
     set lane_port_buffer BUFx5_ASAP7_75t_SL
     set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
     set forward_port_buffer BUFx4f_ASAP7_75t_SL
+}
+# Release 3.0 chooses the clk_fwd branch again by its lane table (same footprints): with the cells of 1.2 its first
+# route put every lane early at SS, -16.4 to +7.5 ps, about 4 ps off centre, and -9.3 to +7.2 ps at FF (run r40);
+# the second delay buffer in SLVT brings clk_fwd earlier
+if {$flow_release eq "3.0"} {
+    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 }
 
 # memory clock pins, sinks of the clk_core tree like the register clock pins

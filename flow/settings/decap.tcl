@@ -22,7 +22,7 @@ set decap_bin_cells 2
 # gap that a DECAPx1 fits takes decap.
 set decap_share 1.0
 # release 2.0 keeps half of the free row area out of decap, in the bins with the least logic, for the hold buffers
-# and resized cells of the ECO on the routed layout; decap still takes every region gap
-if {$flow_release eq "2.0"} {
+# and resized cells of the ECO on the routed layout; decap still takes every region gap; release 3.0 does the same
+if {$flow_release in {2.0 3.0}} {
     set decap_share 0.5
 }

@@ -1,5 +1,9 @@
 # global placement
 set place_density 0.68
+# release 3.0: a smaller core with the same cells
+if {$flow_release eq "3.0"} {
+    set place_density 0.82
+}
 set routing_adjustment 0.25
 
 # repair
