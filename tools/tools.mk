@@ -27,11 +27,14 @@ PNR_CHECKS.marker_eco := $(PNR_CHECKS.13_final)
 PNR_CHECKS.lane_trim := $(PNR_CHECKS.13_final)
 PNR_CHECKS.hold_trim := $(PNR_CHECKS.13_final)
 
-# synthesis of the release's layout: the copy of the sources with the fix reversed for 1.0 to 1.3, the tree for 2.0
+# synthesis of the release's layout: the copy of the sources with the fix reversed for 1.0 to 1.3, the tree for 2.0;
+# 3.0 takes the synthesis of release 1.3 below
+ifneq ($(SYNTH_DIR),$(SYNTH_DIR.1.3))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	SYNTH_DIR=$(SYNTH_DIR) DESIGN_FILES="$(SYNTH_RTL)" $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^ERROR' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+endif
 
 # synthesis of the tree's RTL, release 1.3
 $(SYNTH_NETLIST.1.3): $(SYNTH_DIR.1.3)/inputs.sha
@@ -157,3 +160,10 @@ endpoint-classes: $(CLASS_INPUT) scripts/endpoint_classes.tcl
 	    CLASS_LIBS="$(SLOW_LIBS)" CLASS_SDC="$(SDC_FUNC.$(CLASS_SPEED))" CLASS_PARASITICS=$(CLASS_PARASITICS) \
 	    CLASS_OUT=$(CLASS_OUT))
 	@sed -n '/^# summary/,$$p' $(CLASS_OUT)
+
+# IR drop at the placement of an outline trial, with the power stated in the Makefile
+.PHONY: trial-ir
+trial-ir: $(FLOW_DIR)/9_detail_place.odb scripts/trial_ir.tcl
+	$(call PNR_SESSION,scripts/trial_ir.tcl,$(FLOW_DIR)/logs/trial_ir.log,TRIAL_IR_DB=$< TRIAL_IR_CELL_MW=$(TRIAL_IR_CELL_MW) \
+	    TRIAL_IR_MACRO_MW="$(TRIAL_IR_MACRO_MW)" TRIAL_IR_REPORT=$(FLOW_DIR)/trial_ir.txt)
+	@cat $(FLOW_DIR)/trial_ir.txt
