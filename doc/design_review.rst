@@ -353,7 +353,7 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        and the 29 of 30 of runs r19 and r20 counts that mutant: no run has
        caught mutant 1. The time limit belongs to the sign-off command, and
        the proof from reset of run r16 (``make mutant-proofs``) covers the
-       mutant. With the patched bench of release 2.0 the same proof took
+       mutant. With the bench of release 2.0 the same proof took
        15.2 to 16.8 s of search, and it ran out in every mutant check that
        shared the machine with other work; ``make bench-trial`` therefore
        runs its measuring cases alone (runs r37, r38).
@@ -385,13 +385,12 @@ RTL, by the mutant check of sign-off or by a probe of a simulation.
        after its end at 8000, and ``rst_core``'s short reset falls after the
        lanes have gone idle (run r35). Both runs fail at 0.86 ns and
        shorter, with every sample equal to the model's, and the locked bench
-       stays as it is. The patch ``eco/bench_schedule.patch`` places these
-       steps and that of ``sametime`` in core cycles or after a state that
-       the bench observes, and its copy of the bench passes every run from
-       0.70 to 1.0 ns (run r37). With its measuring cases run alone, the
-       copy reaches release 1.3's coverage and mutant figures at 0.8 ns too
-       (run r38).
-   * - Steps of the patched bench that still take a time in ns (release 2.0).
+       stays as it was. The bench of ``tb/`` now places these steps and that
+       of ``sametime`` in core cycles or after a state that the bench
+       observes, and passes every run from 0.70 to 1.0 ns (runs r37, r39).
+       Release 2.0 signs off with it at 0.8 ns, and the older releases'
+       function checks pass with it (run r39).
+   * - Steps of the bench that still take a time in ns (release 2.0).
      - The template loads of ``tables`` are 86 register accesses and end at
        time base 5826 at 0.70 ns, against their bound of 6000. Below about
        0.68 ns they overrun it. The counter reads of ``sametime`` end 46
