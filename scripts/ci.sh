@@ -28,13 +28,13 @@ verdict() {
     python3 -c "import json,sys; v=json.load(open(sys.argv[1]))['verdict']; print('verdict', v); sys.exit(0 if v in sys.argv[2].split(',') else 1)" "$report" "$wanted"
 }
 
-step "sign-off of the sources and the bench (release 2.0)" \
-    signoff run signoff/pgen_1250.toml --only "$CI_CHECKS" --out build/signoff/pgen_1250_ci
+step "sign-off of the sources and the bench (release 3.0)" \
+    signoff run signoff/pgen_compact.toml --only "$CI_CHECKS" --out build/signoff/pgen_compact_ci
 step "sources of releases 1.0 to 1.2, the fix reversed" make base
 step "sign-off of the release 1.2 sources and bench" \
     signoff run signoff/pgen_spares.toml --only "$CI_CHECKS" --out build/signoff/pgen_spares_ci
 for config in pgen pgen_eco pgen_spares pgen_metal_trial pgen_marker pgen_1250 pgen_1250.limits pgen_bench_trial \
-        pgen_1250_bench_trial; do
+        pgen_1250_bench_trial pgen_compact pgen_compact.limits; do
     step "sign-off configuration $config reads" signoff validate signoff/$config.toml
 done
 step "stream FIFO flush unit test" make unit-fifo-flush
@@ -42,7 +42,7 @@ step "proofs of the surviving mutants" make mutant-proofs
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equivalence
 step "early sign-off of the placed design" make early
-step "spare clusters of the placed design" make own-spares OWN_DEF=build/flow-2.0/9_detail_place.def
+step "spare clusters of the placed design" make own-spares OWN_DEF=build/flow-3.0/9_detail_place.def
 
 if [ ${#names[@]} -gt 0 ]; then
     echo "failed: ${names[*]}"

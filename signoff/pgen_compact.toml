@@ -9,12 +9,12 @@ patience = 3
 
 [vars]
 flow = "build/flow-3.0"
-layout = "13_final"
+layout = "lane_trim"
 
 [files]
 synth = "build/synth-1.3/pgen.v"
 def = "$flow/$layout.def"
-gds = "$flow/final.gds"
+gds = "$flow/$layout.gds"
 
 # Against the routed layout of release 1.3: the ports and the order of the pins along each edge stand, so that
 # integration keeps its port list and the DAC PHY its lane order. Pins and outline are not kept: the outline is

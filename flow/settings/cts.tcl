@@ -38,11 +38,14 @@ if {$flow_release ne "1.0"} {
     set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
     set forward_port_buffer BUFx4f_ASAP7_75t_SL
 }
-# Release 3.0 chooses the clk_fwd branch again by its lane table (same footprints): with the cells of 1.2 its first
-# route put every lane early at SS, -16.4 to +7.5 ps, about 4 ps off centre, and -9.3 to +7.2 ps at FF (run r40);
-# the second delay buffer in SLVT brings clk_fwd earlier
+# Release 3.0 chooses the clk_fwd branch again by its lane table (same footprints). At SS, where the derates leave
+# about 1.5 ps for centring, the cells of 1.2 put the lanes -16.4 to +7.5 ps, 4.5 ps early; the second delay
+# buffer in SLVT put them -10.4 to +12.5 ps, and the gate in SLVT -8.9 to +13.7 ps (run r40). The gate in SLVT with
+# the port buffer of the lanes, BUFx5 SLVT, about 3 ps slower than BUFx4f at the port load, centres them, and
+# clk_fwd then leaves through the same buffer type as the lanes.
 if {$flow_release eq "3.0"} {
-    set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+    set forward_gate ICGx1_ASAP7_75t_SL
+    set forward_port_buffer BUFx5_ASAP7_75t_SL
 }
 
 # memory clock pins, sinks of the clk_core tree like the register clock pins
