@@ -21,12 +21,14 @@ a      2350 x 567   20,655     66.3%        64.2%       67.7%       35%, 41%    
 b      2300 x 555   19,814     69.2%        68.0%       71.9%       45%, 75%    1            +28.5 ps
 c      2250 x 543   18,990     72.3%        72.6%       75.5%       71%, 80%    2            +19.4 ps
 d      2200 x 531   18,183     75.6%        78.5%       78.3%       73%, 81%    4            +8.0 ps
-e      2150 x 519   17,395     79.1%        placement stopped: minimum feasible density 0.846 over 0.82
+e      2150 x 519   17,395     79.1%        stopped     stopped     stopped     stopped      stopped
 =====  ===========  =========  ===========  ==========  ==========  ==========  ===========  ==========
 
 Utilization is of cells and macros over the core at synthesis; densities are
 of standard cells over the free row area at detailed placement; overflow is
-in tracks after the last global route of the stage. Release 1.2's placement
+in tracks after the last global route of the stage. Trial e stopped in
+global placement, whose minimum feasible density of 0.846 lies over the
+target density of 0.82. Release 1.2's placement
 reads 50.3% in the centre, 55.6% in the east band and 39% and 46% in the
 voice columns. Hold at FF was +20 ps in every trial. Trial c is the outline
 of 3.0: 21.9% under the 24,328 um2 of 1.0 to 2.0 and 8.2% under the goal,
@@ -60,15 +62,15 @@ core 2300 x 555 sites and rows, die 19814 um2 (at most 20679)``.
 Layouts of outline c
 --------------------
 
-=====================================  =================  ============  ==========
+======================================  =================  ============  ==========
 clk_fwd branch                          lanes at SS        SS setup      FF hold
-=====================================  =================  ============  ==========
+======================================  =================  ============  ==========
 cells of 1.2                            -16.4 to +7.5 ps   +35.9 ps      +15.2 ps
 second delay buffer SLVT                -10.4 to +12.5 ps  +20.0 ps      +12.8 ps
 gate SLVT                               -8.9 to +13.7 ps   not read      not read
 gate SLVT, port buffer BUFx5 SLVT       -10.2 to +12.2 ps  +25.6 ps      +14.5 ps
 same, lane trim of four lanes           within 11.9 ps     as above      as above
-=====================================  =================  ============  ==========
+======================================  =================  ============  ==========
 
 Setup and hold are the flow's figures at ``13_final``. Every route ended
 with no router violation. The last row is the layout of 3.0
