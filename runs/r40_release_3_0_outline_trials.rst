@@ -75,4 +75,18 @@ same, lane trim of four lanes           within 11.9 ps     as above      as abov
 Setup and hold are the flow's figures at ``13_final``. Every route ended
 with no router violation. The last row is the layout of 3.0
 (``lane_trim``); the own lane table passes at SS and FF within 11.9 ps.
-Its sign-off had not ended when this record was written.
+``make signoff RELEASE=3.0 SIGNOFF_CORES=8`` at commit b74b7cd, in the
+working build rather than a clean checkout, read::
+
+    SIGNOFF FAIL pgen_compact (not signed off): 29 passed; failed: record;
+    not applicable: antenna, rebuilt, levels, faults
+
+Every check passed but ``record``, which has no figures of ``pgen_compact``
+in ``runs/signoff.csv`` until a run with ``--record`` writes them. Its
+figures: setup slack +14.8 ps at SS, hold +13.8 ps at FF in both modes,
+clk_core skew 15.7 ps and latency 201.9 ps, static IR drop 1.67%, power at
+TT 50.3 mW, die 18,990 um2 (goal at most 20,679), coverage 99.1% and 98.7%,
+mutants 93.3% and 95% (mutant 1's proof ran out beside the flow runs of the
+own checks and trials), 250 events per kcycle with none late. IR stays under
+2.0%, so 3.0 keeps the strap pitch of 1.x and adds no strap; the trial
+estimate scaled from 1.2 (about 2.3%) was high.
