@@ -90,3 +90,14 @@ mutants 93.3% and 95% (mutant 1's proof ran out beside the flow runs of the
 own checks and trials), 250 events per kcycle with none late. IR stays under
 2.0%, so 3.0 keeps the strap pitch of 1.x and adds no strap; the trial
 estimate scaled from 1.2 (about 2.3%) was high.
+
+``signoff run signoff/pgen_compact.toml --record -j 8`` then wrote the
+figures of ``pgen_compact`` into ``runs/signoff.csv`` and read
+``SIGNOFF PASS pgen_compact: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record``. The own checks of the same ``make signoff`` all
+passed: scan shift, four-state, utilization (77.7% after the flow, 73.3% at
+the scan-inserted netlist, decap on 50.0% of the free rows), SLVT 4.9% of
+67,063 cells, clk_core skew 18.9 ps and insertion 227.6 ps, the lane table
+within 11.9 ps, 31 spare clusters with no cell over 21.7 um from one, and
+releases 1.0 to 2.0 rebuilt byte for byte. Not yet done for 3.0: a clean
+checkout, ``--release``, its views' read-back and its own DEF sum.
