@@ -101,7 +101,8 @@ read side's output registers. ``seq_valid`` may
 be asserted at any time and need not wait for ``seq_ready``. Words pass through
 a 128-entry FIFO to the scenario decoder, which executes one command per core
 cycle while words wait in the FIFO, in arrival order. The cycle after a
-``SETP`` with a parameter id of 0 to 7 stays idle.
+``SETP`` with a parameter id of 0 to 7 stays idle. A ``MARK`` directly behind a
+``MARK`` executes two cycles after it at the earliest.
 
 Command formats (bits [63:60] are the opcode):
 
@@ -247,7 +248,8 @@ SETP to an enabled source                     refused, ERROR.PARAM_REFUSED
 NOW write while running                       refused, ERROR.NOW_REFUSED
 two events with equal times                   both play; queue order is arrival order
 more than N pulses overlapping                the later events are dropped and counted
-MARK while a marker is held                   the decoder waits until the held marker is out
+MARK while a marker is held                   the decoder waits until now is one less than
+                                              the held marker's time
 ============================================  ==============================================
 
 Resets

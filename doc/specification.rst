@@ -304,10 +304,11 @@ Frame marker
 ------------
 
 A ``MARK`` command with time T makes ``dac_marker`` high for exactly output
-sample T. One marker is held at a time; a second ``MARK`` waits until the held
-marker has been output. A ``MARK`` whose time is less than two cycles ahead of
-``now`` in the cycle after it is executed (``T - now < 2``, signed) is
-discarded and sets ``ERROR.MARK_LATE``, and so is a held marker that a write
+sample T. One marker is held at a time; a second ``MARK`` waits, and executes
+in the cycle in which ``now`` is one less than the held marker's time. A
+``MARK`` whose time is less than two cycles ahead of ``now`` in the cycle after
+it is executed (``T - now < 2``, signed) is discarded and sets
+``ERROR.MARK_LATE``, and so is a held marker that a write
 to ``NOW`` has passed. Marker times obey the 2^23 rule like every other time.
 
 From release 1.3, ``CTRL.MARKER_LOW`` sets the marker's polarity at the pin,
