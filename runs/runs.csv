@@ -40,3 +40,4 @@ r38,2026-12-24,2bf0895,bench trial,,,,,,,,"measuring cases of the bench trial ru
 r39,2026-12-24,8d207e3,release,+0.0232,0,+0.0070,0,0,9950,69671,"release 2.0 from a clean checkout with the bench in core cycles: SIGNOFF PASS pgen_1250 (30 passed) and --release PASS; own checks pass with release 2.0 rebuilt byte for byte (9c1d32446c17); coverage 99.1% 98.7%; mutants 93.3% 95% (mutant 1 proof ran out beside 3.0 trials); older configurations function checks pass"
 r40,2026-12-24,b74b7cd,sign-off,+0.0148,0,+0.0138,2,0,9684,,"release 3.0 SIGNOFF FAIL on record alone (29 passed; IR 1.67%); outline trials a to e through global route; outline c 2250 x 543 (die 18990 um2) with 12 um voice channel and 12 um FIFO inset; clk_fwd gate SLVT and port buffer BUFx5 SLVT; lane trim of dac_q[9] and dac_q[11] to [13]; lanes within 11.9 ps"
 r41,2026-12-25,b746a87,release,+0.0152,0,+0.0125,1,0,9683,66772,"release 3.0 with the voice fixes (template access no longer waits for a pending event; 15-bit voice output): clean checkout SIGNOFF PASS pgen_compact (30 passed) and --release PASS; every own check passes with releases 1.0 to 3.0 rebuilt byte for byte (70f6c6ce6e72); lane clock net kept out of the tree, data lanes BUFx4f SLVT, whole-net hold trim of 6 BUFx4f, clk_seq chain ends on ready_q; coverage 99.1% 98.7%; mutants 93.3% 95%; CI 21 passed in 917 s"
+r42,2026-12-25,7e678f1,release,+0.0152,0,+0.0125,1,0,9683,66772,"release 3.0 unchanged (DEF 70f6c6ce6e72); documents state the frame marker's timing behind a MARK; DRC over the whole die: 4 sign-off draws read 110 of 208 windows and the flow's deck on the other 98 finds only the 14 rules the read windows show (make drc-unread PASS); equivalence tool row again 152 undecided in 1,874 s; clean checkout SIGNOFF PASS pgen_compact (30 passed) in 2,166 s and --release PASS; every own check passes; CI 21 passed in 777 s"
